@@ -252,17 +252,17 @@ read by a snapshot that crosses to the core and back, so its read has wait state
 command write that needs the core while the core domain is in reset completes with
 ``apb_pslverr`` and has no effect.
 
-========  ============  ======  =======  ===========================================================
-Address   Name          Domain  Access   Fields
-========  ============  ======  =======  ===========================================================
-0x000     ``ID``        APB     RO       [31:0] 0x4C31_4401.
-0x004     ``CTRL``      APB     RW       [0] ``NO_ALLOCATE``: load misses return data without installing. Reset 0.
-0x008     ``COMMAND``   core    RW       Write [0] ``INVALIDATE`` (as a system-scope acquire, in its own slot), [1] ``CLEAR_ERRORS`` (clears ``ACK_ERROR`` and ``PARITY_LOG``). The write completes once the core has carried it out. Read returns 0.
-0x010     ``STATUS``    core    RO       [0] ``LINK_UP``, [1] ``ACK_ERROR``, [2] ``PARITY_ERROR`` (a parity error is logged), [21:12] agent counter, [31:22] system counter.
-0x014     ``PARITY_LOG``  core  RO       [5:0] set and [7:6] way of the first error since clear, [15:8] error count, saturating at 255.
-0x018     ``LOAD_HITS``   core  RO       [31:0] load hits since reset, wrapping.
-0x01C     ``LOAD_MISSES`` core  RO       [31:0] load misses since reset, wrapping.
-========  ============  ======  =======  ===========================================================
+========  =================  ======  =======  ===========================================================
+Address   Name               Domain  Access   Fields
+========  =================  ======  =======  ===========================================================
+0x000     ``ID``             APB     RO       [31:0] 0x4C31_4401.
+0x004     ``CTRL``           APB     RW       [0] ``NO_ALLOCATE``: load misses return data without installing. Reset 0.
+0x008     ``COMMAND``        core    RW       Write [0] ``INVALIDATE`` (as a system-scope acquire, in its own slot), [1] ``CLEAR_ERRORS`` (clears ``ACK_ERROR`` and ``PARITY_LOG``). The write completes once the core has carried it out. Read returns 0.
+0x010     ``STATUS``         core    RO       [0] ``LINK_UP``, [1] ``ACK_ERROR``, [2] ``PARITY_ERROR`` (a parity error is logged), [21:12] agent counter, [31:22] system counter.
+0x014     ``PARITY_LOG``     core    RO       [5:0] set and [7:6] way of the first error since clear, [15:8] error count, saturating at 255.
+0x018     ``LOAD_HITS``      core    RO       [31:0] load hits since reset, wrapping.
+0x01C     ``LOAD_MISSES``    core    RO       [31:0] load misses since reset, wrapping.
+========  =================  ======  =======  ===========================================================
 
 ``CTRL`` reaches the core through two-flop synchronizers of static bits. Change it only while no
 load is in flight if you need a sharp boundary, since the core sees a new value 2 to 3 cycles

@@ -1,0 +1,302 @@
+Design review of the L1 data cache
+==================================
+
+Each row is a fault shown in the plan by a concrete case, with the fix now in the design and the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Store beats left the cycle after accept. A store accepted behind a waiting release reached
+       the L2 before the release's earlier store was acknowledged, and a store behind a load miss
+       to the same line reached the L2 before the load's read, so the load returned the younger
+       store's bytes.
+     - serious
+     - A store's beats enter the outbound queue at edge 2 of its own slot, and the queue sends
+       every L2 request in slot order.
+     - Bench run test=ordering: store, release, store with the first acknowledgment delayed, and
+       load miss to X followed by a store to X, with the L2 model checking the order.
+   * - R2
+     - A load waiting at the queue head for a same-line store matched a younger store's entry,
+       which could only retire through a slot behind the load. The cache deadlocked.
+     - serious
+     - Each request records at accept which store-buffer entries are live and waits only for
+       those (rule 1).
+     - Bench run test=ordering: load X held one slot by a fill beat while a store to X is
+       accepted, and store X, load X, store X with request credits withheld for 20 cycles.
+       Pipeline model.
+   * - R3
+     - A ninth miss, or a ninth load to a line being filled, found no free miss register and no
+       stall.
+     - serious
+     - A load issues only if a miss register is free after counting the loads in the tag-read and
+       hit stages (rule 2).
+     - Bench run test=loads: 9 and 16 misses to distinct lines and to one line with fills
+       withheld. Pipeline model.
+   * - R4
+     - A release could pass a store that was still waiting for credits and not yet counted, and
+       the 10-bit counters could wrap.
+     - serious
+     - A store is counted before it can wait for credits (now when it leaves the queue head, see
+       R32). ``lsu_req_ready`` is low while the agent counter is within the queue's depth of its
+       maximum. A store with an empty mask sends nothing and is not counted.
+     - Bench run test=ordering: release right behind a store with request credits at zero. Bench
+       run test=stores: 1,030 stores with acknowledgments withheld. Message model.
+   * - R5
+     - A registered ``vrf_rsp_ready`` cannot drive a valid/ready output correctly. With one skid
+       entry, the slot in the data stage lost its macro output during a stall, since the kit's
+       model drives X when the macro is not enabled.
+     - serious
+     - The raw ready enables the return and skid registers, and only the stall is registered. A
+       stalled slot repeats its macro reads and changes state only at the edge at which it
+       advances. The project writes its own models of both macros.
+     - Bench run test=stalls: ready dropped for 1 and 100 cycles at random, and stalls aligned
+       with each stage of a miss, a hit and an acquire, checked for lost, repeated or reordered
+       lines. Bench run test=workload with random ready drops.
+   * - R6
+     - A core reset alone left the L2 holding credits, fills and acknowledgments for a block that
+       had forgotten them. Request credits were lost, fill credits doubled, and stale fills and
+       acknowledgments arrived.
+     - serious
+     - Output ``l2_link_up`` and the L2 link contract. While the link is down the L2 sends
+       nothing, drops this unit's fills and acknowledgments and zeroes its credits, and the block
+       ignores inbound traffic. Extended by R36.
+     - Bench run test=resets: core reset alone in mid-traffic with the L2 model following the
+       contract, then a full-line store and a miss that complete.
+   * - R7
+     - The APB and core toggle handshakes lost or invented a command when only one side was reset,
+       and an APB read could hang during a core reset.
+     - serious
+     - Each reset is synchronized into the other domain and clears both halves of every
+       handshake. An APB access to a core register during a core reset completes with
+       ``apb_pslverr``. Each reset's minimum length covers the synchronizers of both domains.
+     - Bench run test=resets: each reset alone and both together at minimum length, in every
+       cycle of a command and of a status snapshot. Bench run test=apb.
+   * - R8
+     - A synchronous reset did not reach flops behind clock gates, so valid bits kept their
+       power-up values.
+     - serious
+     - The synchronized reset is part of every clock gate's enable.
+     - Four-state simulation in which no control output is unknown after reset. Bench run on the
+       netlist from a random start state.
+   * - R9
+     - Victim choice took a way that an outstanding miss had claimed, so concurrent misses to one
+       set kept only the last install.
+     - serious
+     - A way is pending while an installing miss register holds it and is left out of victim
+       choice. With all four ways pending the miss is return-only (rule 6).
+     - Bench run test=loads: four concurrent misses to one warm set, each line hit afterwards.
+       Pipeline model.
+   * - R10
+     - Back-to-back fill beats needed the fill bus for one beat's return and the next beat's write
+       at the same edge.
+     - serious
+     - Each tile has a 256-bit fill register loaded at the beat's edge 3, and the return register
+       takes its sector from it.
+     - Bench run test=loads: a two-beat fill followed at once by another fill and by hits.
+   * - R11
+     - A transient tag parity error installed the line in a second way, so two ways could later
+       hit.
+     - serious
+     - A parity error clears that way and makes it the victim. Parity is checked only on ways
+       with a valid sector.
+     - Bench run test=parity: the tag macro model flips one read bit, then one stored bit.
+   * - R12
+     - About 1,190 fill and write-through wires cross the two eastern macro columns, where only
+       M6 runs horizontally over the macros. A global route of a reduced netlist overflowed there
+       by 112 with a stock-like grid and by 1,105 with a grid dense enough for IR, at the
+       platform's 25% track reserve.
+     - serious
+     - The bands above and below the macro columns are kept free of cells and no M6 strap runs
+       over a macro column. The floorplan script prints the track budget for every cut, and the
+       first global route is judged at the eastern columns. The fallback turns the eastern tiles'
+       macros after a routing trial of one turned macro.
+     - Run record of the first global route: overflow and congestion at the eastern columns,
+       with the printed track budget.
+   * - R13
+     - Sign-off adds the specified macro power to the placeholder internal power of the kit's
+       Liberty views, so IR was judged on about twice the specified macro power.
+     - serious
+     - The build writes run-time copies of both Liberty views with power removed and timing
+       unchanged, and the sign-off configuration names them. The wrappers gate idle macro
+       clocks.
+     - Sign-off power and IR checks. The README gives the macro power counted.
+   * - R14
+     - A return stall that repeated a slot's edge-2 updates could give one load two miss
+       registers.
+     - medium
+     - Covered by R5, since state changes only at the advancing edge.
+     - As R5, with the stall at the hit stage of a miss.
+   * - R15
+     - A fill setting valid and an acquire clearing valid could land on one edge.
+     - medium
+     - A fill sets valid at edge 2 of its last beat's slot (rule 12).
+     - Bench run test=ordering: an acquire in every slot from 3 before to 3 after each beat of a
+       two-beat fill.
+   * - R16
+     - The configuration synchronizers give default values for a few cycles after a core reset
+       while the LSU port is open.
+     - medium
+     - ``lsu_req_ready`` stays low until they have refilled.
+     - Bench run test=resets: first access after a core reset with ``CTRL.NO_ALLOCATE`` set.
+   * - R17
+     - Outputs toggle in shift, and a ``scan_en`` held at 1 by the flow leaves gated registers
+       untimed.
+     - medium
+     - The integration notes require the neighbors in test mode during shift and a core reset
+       after it. The flow leaves ``scan_en`` free and sign-off holds it by case analysis.
+     - Scan shift simulation through every chain, with functional traffic and a core reset
+       before and after.
+   * - R18
+     - A system-scope release did not wait for agent-scope stores.
+     - not a fault
+     - Held at first because agent-scope stores go to memory that only this agent shares.
+       Replaced by R34, so both scopes now wait for every store.
+     - As R34.
+   * - R19
+     - With one store-buffer entry, one store every three cycles needs ``lsu_req_ready`` raised
+       before a possible return stall is known.
+     - minor
+     - Ready is raised early only when no return can stall the store at its write edge. The rate
+       is specified without contention.
+     - Bench run test=stores: cycles per full-line store at depth 1 and at depth 2.
+   * - R20
+     - The cell limit (96,000) is twice the 48,000 estimate.
+     - not changed
+     - The limit is a ceiling, because synthesis settings alone move the count by half. The
+       estimate is tracked against every synthesis and the sizing parameter.
+     - Cell count of every synthesis in runs/ and the README.
+   * - R21
+     - A regular sector fill into a kernel-constant line left regular data in a line that an
+       agent acquire keeps.
+     - serious
+     - A regular install sets the line's class to 0, a kernel-constant miss sets it to 1 only
+       when it allocates the line, and an agent acquire marks stale every fill that is not a
+       kernel-constant fill.
+     - Bench run test=ordering: constant load allocates X, regular load fills another sector of
+       X, agent acquire, and a load of that sector misses.
+   * - R22
+     - Two partial stores in flight shared one merge register per tile, so one store's update
+       wrote the other's line.
+     - serious
+     - The merged sector is written back into the store's own entry, which keeps its original
+       mask for the beats.
+     - Bench run test=stores: two partial-store hits to different lines with fill beats between
+       their read and update slots.
+   * - R23
+     - A return-only secondary miss could still allocate a way and evict a valid line.
+     - minor
+     - A return-only fill allocates no way (rule 5).
+     - Pipeline model. Bench run test=loads: two misses to one line, then hits on the set's other
+       lines.
+   * - R24
+     - A release does not wait for outstanding load misses.
+     - not changed
+     - The issuing wave waits for its loads' data before it sends a release, and the block orders
+       stores only. The specification states this.
+     - Specification, rule 10. The message model covers stores only.
+   * - R25
+     - The stated store rate needs enough request credits to cover the credit turnaround.
+     - minor
+     - The link contract grants at least 4 request credits.
+     - Bench run test=stores: the L2 model grants exactly 4 credits in the store-rate
+       measurement.
+   * - R26
+     - The throughput goal is exactly one hit a cycle, so a measuring window that includes
+       pipeline fill and drain fails it.
+     - minor
+     - The testbench measures between the first and last return of a sustained hit stream and
+       prints the window that it used.
+     - Bench run test=workload: figure ``load_hit_gbps``.
+   * - R27
+     - The position of the feed array was not fixed. Where the strip got one feed row, a sheet
+       model gave 6.3% drop with a stock-like grid, and a grid that passed everywhere took 24% of
+       M6 and caused R12.
+     - serious
+     - The array is fixed so that every column has two feed rows. M7 carries most of the grid's
+       metal and M6 straps stay outside the macro columns.
+     - Sign-off IR check with these feed points at the first routed run. The integration notes
+       give the array.
+   * - R28
+     - Hold cells were missing from the area estimate. About 1,300 macro inputs and the scan
+       shift paths need about 5,000 to 6,500 delay cells.
+     - minor
+     - The area budget carries about 700 um2 of layout cells beyond the synthesized count.
+     - Cell counts by stage in runs/.
+   * - R29
+     - A period of exactly 1000/0.85 ps (1176.47 ps) fails the specified 1.1764 ns.
+     - minor
+     - The constraints use 1176.4 ps.
+     - Sign-off constraint check.
+   * - R30
+     - Mirrored left to right, each macro had its read-data pins at the LSU end and its
+       write-data pins at the VRF end.
+     - minor
+     - The west macro of each tile is placed R180 and the east one MX, so read data leaves near
+       the VRF edge.
+     - Floorplan check script in CI, which holds the orientations.
+   * - R31
+     - The fill path to the far tile is 350 to 430 um long, not 300 um, about 650 ps.
+     - minor
+     - Budget corrected. About 480 ps of slack remain.
+     - Placed slow-corner timing of the fill path to tile 0 in runs/.
+   * - R32
+     - Stores were counted at accept. A store accepted behind a release waiting at the queue head
+       raised the agent counter, but it could only issue after the release, which waited for the
+       counter to reach zero. The cache deadlocked.
+     - serious
+     - A store is counted when it leaves the queue head for its slot, so a release at the head
+       sees exactly the older stores (rule 10).
+     - Bench run test=ordering: store, release, store with the first acknowledgment delayed, the
+       second store accepted while the release waits. Message model and pipeline model.
+   * - R33
+     - A partial store across a valid and an invalid sector of a hit line skipped its whole
+       update because one touched sector was invalid, and the valid sector kept stale data.
+     - serious
+     - A store-update slot writes every merged sector that is still valid in the matching way,
+       sector by sector (rule 4).
+     - Bench run test=stores: partial store across a valid and an invalid sector, then loads of
+       both sectors.
+   * - R34
+     - A system-scope release waited only for system-scope stores, so it could pass earlier
+       agent-scope stores not yet acknowledged. A reader in the same agent that synchronizes at
+       system scope then saw stale data.
+     - serious
+     - Both scopes wait for the agent counter, which counts every store. The system counter
+       serves the status register and the acknowledgment check.
+     - Bench run test=ordering: agent store, system release, system store, with the L2 model
+       checking that the system store follows the agent store's acknowledgment. Message model.
+   * - R35
+     - A load with an empty mask that missed asked the L2 for no sector, got no fill beat, never
+       returned and held its miss register forever.
+     - serious
+     - A load with an empty mask is a hit whatever the tag state. It returns its ID with
+       undefined data and uses no miss register, way or L2 request.
+     - Bench run test=loads: loads with an empty mask to absent lines, more than eight in a row,
+       each returned without an L2 request.
+   * - R36
+     - L2 responses and fill credits from before a core reset survived it. A late fill landed on
+       a miss register reused by a new load, and the L2 held more fill credits than the fill
+       FIFO has room for.
+     - serious
+     - Link contract. While the link is down the L2 zeroes the fill credits that it holds, and it
+       discards every response to a request received before the link fell, even one produced
+       after the link rises.
+     - Bench run test=resets: core reset alone with fills and acknowledgments outstanding, the L2
+       model following the contract, then exactly 4 fill credits returned and misses to the same
+       lines completed.
+   * - R37
+     - ``lsu_req_ready`` was forced low from the first stage of the core reset synchronizer, which
+       may be metastable.
+     - serious
+     - Reset synchronizers have three stages. The first drives only the second,
+       ``lsu_req_ready`` is forced low from the second and the logic is reset from the third.
+     - Bench run test=resets: a request offered in every cycle around the assertion of a core
+       reset and in the first cycle after it ends. Sign-off clock-domain crossing check.
