@@ -17,24 +17,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.1764, "target_ns": 1.1764},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.1764,
+      "target_ns": 1.1764
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "l1d_tb",
-    "files": ["model/l1d_ref.sv", "tb/l1d_tb.sv"],
-    "inc": [],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/l1d_tb_pkg.sv",
+      "model/l1d_ref.sv",
+      "tb/l1d_l2_model.sv",
+      "tb/l1d_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=loads",
+      "+test=stores",
+      "+test=ordering",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=handshake",
+      "+test=apb",
+      "+test=parity",
+      "+test=cases",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/l1d_ref.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/l1d_func.sdc"]},
-  "goal": {"figure": "bench_load_hit_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/l1d_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_load_hit_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
