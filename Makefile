@@ -1,0 +1,13 @@
+# Otago-L1C build
+
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+
+.PHONY: all
+all: place
+
+include flow/front.mk
+include flow/back.mk
+include tb/bench.mk
+include model/model.mk

@@ -1,0 +1,1685 @@
+// Test sequences of the L1 data cache testbench
+
+  // Helpers for the tests
+
+  int hinted_hits = 0;
+  int hinted_misses = 0;
+  int unhinted_loads = 0;
+
+  // Count loads by hint, so sections where every load is hinted can check the counters exactly
+  function automatic int hinted_load(line_t addr, mask_t mask, logic [2:0] hint, int gap = 0);
+    if (hint[0]) begin
+      hinted_hits++;
+    end else if (hint[1]) begin
+      hinted_misses++;
+    end else begin
+      unhinted_loads++;
+    end
+    return load(addr, mask, hint, gap);
+  endfunction
+
+  task automatic check_hinted_counters();
+    if (unhinted_loads == 0) begin
+      expect_register(REG_LOAD_HITS, hinted_hits);
+      expect_register(REG_LOAD_MISSES, hinted_misses);
+    end
+    check_counters_add_up();
+  endtask
+
+  task automatic expect_miss_then_hit(line_t addr);
+    void'(hinted_load(addr, FULL, HINT_MISS));
+    wait_drained();
+    void'(hinted_load(addr, FULL, HINT_HIT));
+    wait_drained();
+  endtask
+
+  function automatic logic [31:0] status_counters(int agent, int system);
+    return {10'(system), 10'(agent), 12'd0};
+  endfunction
+
+  task automatic expect_store_counters(int agent, int system);
+    expect_register(REG_STATUS, status_counters(agent, system), 32'hFFFF_F000);
+  endtask
+
+  task automatic external_write(line_t addr, mask_t mask);
+    if (!u_ref.external_write(addr, random_data(), mask)) begin
+      fail($sformatf("line %h not quiet for a write by another unit", addr));
+    end
+  endtask
+
+  task automatic set_no_allocate(bit value);
+    write_register(REG_CTRL, {31'd0, value});
+    repeat (8) @(posedge core_clk);
+  endtask
+
+  task automatic basic_check(string label);
+    line_t addr = fresh_any();
+    void'(load(addr, FULL, HINT_MISS));
+    wait_drained();
+    void'(load(addr, FULL, HINT_HIT));
+    void'(store(addr, random_mask()));
+    void'(release_(AGENT));
+    void'(load(addr, FULL, HINT_HIT));
+    wait_quiet();
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_STATUS, 32'h1, 32'h7);
+    $display("%s: loads, store and release work", label);
+  endtask
+
+  // Sustained workload: latency, load-hit rate, store rate and mixed traffic for power
+
+  task automatic test_workload();
+    line_t lines [$];
+    line_t pool [$];
+    int tag;
+    int first_tag;
+    int last_tag;
+    longint latency;
+    longint worst = 0;
+    longint responses_before;
+    longint window;
+    real gbps;
+    real cycles_per_line;
+    real mixed_start_ns;
+    int stream = 2048;
+    int stores = 256;
+    int measured_from = 32;
+
+    u_l2.credit_limit = 4;
+    bring_up();
+
+    // Fill every way of every set
+    $display("workload: filling 256 lines");
+    for (int i = 0; i < 256; i++) begin
+      lines.push_back(fresh_line(i % 64));
+    end
+    warm(lines);
+    wait_quiet();
+    expect_register(REG_LOAD_MISSES, 256);
+    expect_register(REG_LOAD_HITS, 0);
+
+    // Latency of a lone hit
+    for (int k = 0; k < 4; k++) begin
+      repeat (10) @(posedge core_clk);
+      tag = load(lines[k * 61], FULL, HINT_HIT);
+      wait_drained();
+      latency = response_cycle_of_id[id_of_tag[tag]] - accept_cycle_of_tag[tag] - 1;
+      if (latency > worst) begin
+        worst = latency;
+      end
+    end
+    $display("load-hit latency: accepted at edge n, vrf_rsp_valid high from edge n + %0d", worst);
+    if (worst != 4) begin
+      fail($sformatf("load-hit latency is %0d cycles, specified 4", worst));
+    end
+    $display("FIGURE load_hit_latency_cycles %0d", worst);
+
+    // Sustained hit stream with vrf_rsp_ready held high
+    $display("workload: %0d load hits back to back", stream);
+    responses_before = responses_total;
+    first_response_cycle = -1;
+    first_tag = next_tag;
+    for (int i = 0; i < stream; i++) begin
+      last_tag = load(lines[(i * 67) % 256], FULL, HINT_HIT);
+    end
+    wait_drained();
+    window = last_response_cycle - first_response_cycle;
+    gbps = real'(stream - 1) * 128.0 / (real'(window) * core_period_ns);
+    $display("load-hit window: %0d responses from cycle %0d to %0d, %0d cycles, %0.1f ns",
+             responses_total - responses_before, first_response_cycle, last_response_cycle, window,
+             real'(window) * core_period_ns);
+    if (responses_total - responses_before != stream) begin
+      fail("hit stream lost responses");
+    end
+    if (accept_cycle_of_tag[last_tag] - accept_cycle_of_tag[first_tag] != stream - 1) begin
+      fail($sformatf("hit stream took %0d cycles to accept %0d loads", accept_cycle_of_tag[last_tag] -
+                     accept_cycle_of_tag[first_tag] + 1, stream));
+    end
+    $display("FIGURE load_hit_gbps %0.2f", gbps);
+
+    // Full-line stores with exactly 4 request credits, each returned in the cycle after its beat
+    $display("workload: %0d full-line stores with 4 request credits", stores);
+    u_l2.credit_delay = 0;
+    u_l2.ack_delay_min = 2;
+    u_l2.ack_delay_max = 2;
+    first_tag = -1;
+    for (int i = 0; i < stores; i++) begin
+      tag = store(lines[i], FULL);
+      if (i == measured_from) begin
+        first_tag = tag;
+      end
+    end
+    wait_drained();
+    cycles_per_line = real'(accept_cycle_of_tag[tag] - accept_cycle_of_tag[first_tag]) /
+                      real'(stores - 1 - measured_from);
+    $display("store window: stores %0d to %0d accepted from cycle %0d to %0d", measured_from, stores - 1,
+             accept_cycle_of_tag[first_tag], accept_cycle_of_tag[tag]);
+    $display("FIGURE store_cycles_per_line %0.2f", cycles_per_line);
+    if (cycles_per_line > STORE_CYCLES + 0.01) begin
+      fail($sformatf("full-line stores take %0.2f cycles each, specified %0.0f", cycles_per_line, STORE_CYCLES));
+    end
+    wait_quiet();
+    u_l2.credit_delay = 1;
+    for (int k = 0; k < 16; k++) begin
+      void'(load(lines[k * 16], FULL, HINT_HIT));
+    end
+    wait_drained();
+    check_counters_add_up();
+
+    // Mixed traffic with backpressure and writes by other units
+    $display("workload: mixed traffic");
+    mixed_start_ns = $realtime;
+    pool = lines;
+    for (int i = 0; i < 64; i++) begin
+      pool.push_back(fresh_any());
+    end
+    for (int i = 0; i < 16; i++) begin
+      u_l2.shared_lines.push_back(lines[i * 13]);
+    end
+    u_l2.fill_delay_min = 2;
+    u_l2.fill_delay_max = 12;
+    u_l2.fill_any_order = 1;
+    u_l2.fill_gap_percent = 10;
+    u_l2.ack_delay_min = 1;
+    u_l2.ack_delay_max = 20;
+    u_l2.ack_any_order = 1;
+    u_l2.other_unit_percent = 1;
+    ready_low_percent = 15;
+    for (int block = 0; block < 6; block++) begin
+      if (block == 2 || block == 4) begin
+        ready_low_cycles = 100;
+      end
+      random_traffic(1000, pool, 20, 1, 2, 1);
+      $display("workload: %0d mixed requests issued, %0d responses so far", 1000 * (block + 1), responses_total);
+    end
+    wait_quiet();
+    ready_low_percent = 0;
+    u_l2.other_unit_percent = 0;
+    $display("workload: %0d writes by other units", u_l2.other_unit_writes);
+    $display("FIGURE workload_mixed_start_ns %0.0f", mixed_start_ns);
+    $display("FIGURE workload_mixed_end_ns %0.0f", $realtime);
+    check_counters_add_up();
+  endtask
+
+  // Loads, misses and fills
+
+  task automatic test_loads();
+    line_t addr;
+    line_t other;
+    line_t lines [$];
+    line_t set_lines [$];
+    longint reads_before;
+    int set;
+
+    bring_up();
+
+    // Miss then hit, sector by sector
+    $display("loads: miss and hit, sector by sector");
+    expect_miss_then_hit(fresh_any());
+    addr = fresh_any();
+    void'(hinted_load(addr, sector_mask(4'b0010), HINT_MISS));
+    wait_drained();
+    void'(hinted_load(addr, byte_range(40, 50), HINT_HIT));
+    wait_drained();
+    void'(hinted_load(addr, sector_mask(4'b0011), HINT_MISS));
+    wait_drained();
+    void'(hinted_load(addr, sector_mask(4'b1100), HINT_MISS));
+    wait_drained();
+    void'(hinted_load(addr, FULL, HINT_HIT));
+    wait_drained();
+
+    // Empty masks hit whatever the tag state
+    $display("loads: empty masks");
+    reads_before = u_l2.reads_total;
+    other = fresh_any();
+    for (int k = 0; k < 4; k++) begin
+      void'(hinted_load(other, EMPTY, HINT_HIT));
+      void'(hinted_load(addr, EMPTY, HINT_HIT));
+    end
+    wait_drained();
+    if (u_l2.reads_total != reads_before) begin
+      fail("a load with an empty mask read the L2");
+    end
+    check_hinted_counters();
+
+    // Two-beat fills back to back, with hits between
+    $display("loads: two-beat fills back to back with hits");
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(fresh_any());
+    end
+    warm(lines);
+    u_l2.fill_delay_min = 0;
+    u_l2.fill_delay_max = 0;
+    for (int round = 0; round < 3; round++) begin
+      u_l2.fill_hold = 1;
+      reads_before = u_l2.reads_total;
+      for (int k = 0; k < 4; k++) begin
+        void'(hinted_load(fresh_any(), (round == 1 && k[0]) ? sector_mask(4'b0110) : FULL, HINT_MISS));
+      end
+      wait_reads(reads_before + 4);
+      repeat (3) @(posedge core_clk);
+      @(negedge core_clk);
+      u_l2.fill_hold = 0;
+      for (int k = 0; k < 16; k++) begin
+        void'(hinted_load(lines[k % 8], FULL, HINT_HIT, (round == 2) ? 1 : 0));
+      end
+      wait_drained();
+    end
+
+    // Nine and sixteen misses with fills withheld, to distinct lines and to one line
+    for (int count = 9; count <= 16; count += 7) begin
+      for (int same = 0; same < 2; same++) begin
+        $display("loads: %0d misses to %s with fills withheld", count, same ? "one line" : "distinct lines");
+        addr = fresh_any();
+        u_l2.fill_hold = 1;
+        reads_before = u_l2.reads_total;
+        // Loads past the eighth wait for a miss register, and one to a line already filled may hit
+        for (int k = 0; k < count; k++) begin
+          void'(hinted_load(same ? addr : fresh_any(), FULL, (k < 8 || !same) ? HINT_MISS : HINT_NONE));
+        end
+        repeat (60) @(posedge core_clk);
+        if (u_l2.reads_total - reads_before != 8) begin
+          fail($sformatf("%0d reads with eight miss registers and fills withheld", u_l2.reads_total - reads_before));
+        end
+        u_l2.fill_hold = 0;
+        wait_drained();
+        if (same) begin
+          void'(hinted_load(addr, FULL, HINT_HIT));
+          wait_drained();
+        end
+      end
+    end
+
+    // Four concurrent misses to one warm set
+    $display("loads: four misses to one warm set");
+    set = int'($urandom_range(63));
+    for (int k = 0; k < 4; k++) begin
+      set_lines.push_back(fresh_line(set));
+      void'(hinted_load(set_lines[k], FULL, HINT_MISS));
+      wait_drained();
+    end
+    set_lines.delete();
+    u_l2.fill_hold = 1;
+    reads_before = u_l2.reads_total;
+    for (int k = 0; k < 4; k++) begin
+      set_lines.push_back(fresh_line(set));
+      void'(hinted_load(set_lines[k], FULL, HINT_MISS));
+    end
+    wait_reads(reads_before + 4);
+    u_l2.fill_hold = 0;
+    wait_drained();
+    foreach (set_lines[k]) begin
+      void'(hinted_load(set_lines[k], FULL, HINT_HIT));
+    end
+    wait_drained();
+
+    // Five misses to one set all return
+    set = int'($urandom_range(63));
+    for (int k = 0; k < 5; k++) begin
+      void'(hinted_load(fresh_line(set), FULL, HINT_MISS));
+    end
+    wait_drained();
+    check_hinted_counters();
+
+    // Kernel-constant lines survive an agent acquire only
+    $display("loads: kernel-constant lines and acquires");
+    addr = fresh_any();
+    void'(constant_load(addr, FULL, HINT_MISS));
+    hinted_misses++;
+    wait_drained();
+    void'(acquire(AGENT));
+    void'(hinted_load(addr, FULL, HINT_HIT));
+    wait_drained();
+    void'(acquire(SYSTEM));
+    void'(hinted_load(addr, FULL, HINT_MISS));
+    wait_drained();
+
+    // Allocation off
+    $display("loads: CTRL.NO_ALLOCATE");
+    set_no_allocate(1);
+    addr = fresh_any();
+    void'(hinted_load(addr, FULL, HINT_MISS));
+    wait_drained();
+    void'(hinted_load(addr, FULL, HINT_MISS));
+    wait_drained();
+    set_no_allocate(0);
+    expect_miss_then_hit(addr);
+    check_hinted_counters();
+
+    // Load miss to X, then a store to X: the load sees the old bytes and the fill does not install
+    $display("loads: store behind a load miss to the same line");
+    addr = fresh_any();
+    u_l2.fill_hold = 1;
+    reads_before = u_l2.reads_total;
+    void'(hinted_load(addr, FULL, HINT_MISS));
+    void'(store(addr, random_mask()));
+    wait_reads(reads_before + 1);
+    repeat (20) @(posedge core_clk);
+    u_l2.fill_hold = 0;
+    wait_quiet();
+    void'(hinted_load(addr, FULL, HINT_MISS));
+    wait_drained();
+
+    // Load to X held a slot by a fill beat while a store to X is accepted
+    $display("loads: load and store to one line around a fill beat");
+    addr = fresh_any();
+    warm('{addr});
+    for (int offset = 0; offset < 5; offset++) begin
+      u_l2.fill_hold = 1;
+      reads_before = u_l2.reads_total;
+      void'(hinted_load(fresh_any(), FULL, HINT_MISS));
+      wait_reads(reads_before + 1);
+      @(negedge core_clk);
+      u_l2.fill_hold = 0;
+      void'(hinted_load(addr, FULL, HINT_HIT, offset));
+      void'(store(addr, random_mask()));
+      wait_quiet();
+      void'(hinted_load(addr, FULL, HINT_HIT));
+      wait_drained();
+    end
+
+    // Store X, load X, store X with request credits withheld for 20 cycles
+    $display("loads: store, load, store to one line with credits withheld");
+    drain_credits();
+    void'(store(addr, random_mask()));
+    void'(load(addr));
+    unhinted_loads++;
+    void'(store(addr, random_mask()));
+    repeat (20) @(posedge core_clk);
+    u_l2.credit_hold = 0;
+    wait_quiet();
+    void'(load(addr, FULL, HINT_HIT));
+    wait_drained();
+    check_counters_add_up();
+    test_sets();
+  endtask
+
+  // Replacement, classes and tag bypass in every set
+  task automatic test_sets();
+    line_t resident [64][$];
+    line_t constant_line [64];
+    line_t full_constant_line [64];
+    line_t regular_line [64];
+    line_t known [64][2];
+    line_t fresh [64];
+    line_t chosen;
+    int order [$];
+
+    // Two kernel-constant and two regular lines per set, in a random order of ways
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("loads: kernel-constant and regular lines in every set, pass %0d", pass);
+      void'(acquire(SYSTEM));
+      for (int set = 0; set < 64; set++) begin
+        constant_line[set] = fresh_line(set);
+        full_constant_line[set] = fresh_line(set);
+        regular_line[set] = fresh_line(set);
+        resident[set].delete();
+        order = '{0, 1, 2, 3};
+        order.shuffle();
+        foreach (order[k]) begin
+          case (order[k])
+            0: void'(constant_load(constant_line[set], sector_mask(4'b0001), HINT_MISS));
+            1: void'(constant_load(full_constant_line[set], FULL, HINT_MISS));
+            2: void'(load(regular_line[set], FULL, HINT_MISS));
+            default: void'(load(fresh_line(set), FULL, HINT_MISS));
+          endcase
+        end
+      end
+      wait_drained();
+
+      // A regular fill into a kernel-constant line in odd sets makes it regular
+      for (int set = 1; set < 64; set += 2) begin
+        void'(load(constant_line[set], sector_mask(4'b0010), HINT_MISS));
+      end
+      wait_drained();
+      void'(acquire(AGENT));
+      for (int set = 0; set < 64; set++) begin
+        void'(load(constant_line[set], sector_mask(4'b0001), set[0] ? HINT_MISS : HINT_HIT));
+        void'(load(full_constant_line[set], FULL, HINT_HIT));
+        void'(load(regular_line[set], FULL, HINT_MISS));
+      end
+      wait_drained();
+    end
+
+    // The line used last in a full set survives the next miss
+    $display("loads: the line used last survives a miss, in every set");
+    void'(acquire(SYSTEM));
+    for (int set = 0; set < 64; set++) begin
+      for (int k = 0; k < 4; k++) begin
+        resident[set].push_back(fresh_line(set));
+        void'(load(resident[set][k], FULL, HINT_MISS));
+      end
+      known[set][0] = resident[set][$urandom_range(3)];
+      known[set][1] = known[set][0];
+    end
+    wait_drained();
+    for (int round = 0; round < 6; round++) begin
+      for (int set = 0; set < 64; set++) begin
+        chosen = known[set][$urandom_range(1)];
+        fresh[set] = fresh_line(set);
+        void'(load(chosen, FULL, HINT_HIT));
+        known[set][0] = chosen;
+      end
+      wait_drained();
+      for (int set = 0; set < 64; set++) begin
+        void'(load(fresh[set], FULL, HINT_MISS));
+      end
+      wait_drained();
+      for (int set = 0; set < 64; set++) begin
+        void'(load(known[set][0], FULL, HINT_HIT));
+        void'(load(fresh[set], FULL, HINT_HIT));
+        known[set][1] = fresh[set];
+      end
+      wait_drained();
+    end
+
+    // Lookups of one set in the cycles right after a miss allocates a way in it
+    $display("loads: lookups of a set right behind a miss to it");
+    for (int round = 0; round < 3; round++) begin
+      for (int set = 0; set < 64; set += 3) begin
+        fresh[set] = fresh_line(set);
+        void'(load(fresh[set], FULL, HINT_MISS, round));
+        void'(load(known[set][0]));
+        void'(load(fresh[set]));
+        void'(load(known[set][1]));
+        void'(store(known[set][1], random_mask()));
+        void'(load(known[set][0]));
+        wait_quiet();
+        void'(load(fresh[set], FULL));
+        void'(load(known[set][0], FULL));
+        void'(load(known[set][1], FULL));
+        wait_drained();
+        known[set][0] = fresh[set];
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // Stores
+
+  task automatic test_stores();
+    line_t lines [$];
+    line_t addr;
+    int tag;
+    longint beats_before;
+    longint reads_before;
+
+    bring_up();
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(fresh_any());
+    end
+    warm(lines);
+
+    // Full-line stores that hit and miss
+    $display("stores: full lines");
+    void'(store(lines[0], FULL));
+    void'(load(lines[0], FULL, HINT_HIT));
+    addr = fresh_any();
+    void'(store(addr, FULL, SYSTEM));
+    wait_quiet();
+    external_write(addr, random_mask());
+    void'(load(addr, FULL, HINT_MISS | HINT_FRESH));
+    wait_drained();
+
+    // Partial stores that hit
+    $display("stores: partial hits");
+    void'(store(lines[1], byte_range(3, 10)));
+    void'(load(lines[1], FULL, HINT_HIT));
+    void'(store(lines[2], byte_range(20, 70)));
+    void'(load(lines[2], FULL, HINT_HIT));
+    void'(store(lines[3], random_mask(), SYSTEM));
+    void'(load(lines[3], FULL, HINT_HIT));
+    wait_quiet();
+
+    // Partial store across a valid and an invalid sector
+    $display("stores: partial store across a valid and an invalid sector");
+    addr = fresh_any();
+    void'(load(addr, sector_mask(4'b0001), HINT_MISS));
+    wait_drained();
+    void'(store(addr, byte_range(16, 47)));
+    wait_quiet();
+    void'(load(addr, sector_mask(4'b0001), HINT_HIT));
+    wait_drained();
+    void'(load(addr, sector_mask(4'b0010), HINT_MISS));
+    wait_drained();
+    void'(store(addr, sector_mask(4'b0100)));
+    wait_quiet();
+    void'(load(addr, sector_mask(4'b0100), HINT_MISS));
+    wait_drained();
+
+    // Two partial-store hits with fill beats between their read and update slots
+    $display("stores: two partial-store hits with fill beats between");
+    u_l2.fill_delay_min = 0;
+    u_l2.fill_delay_max = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      u_l2.fill_hold = 1;
+      reads_before = u_l2.reads_total;
+      void'(load(fresh_any(), FULL, HINT_MISS));
+      void'(load(fresh_any(), FULL, HINT_MISS));
+      wait_reads(reads_before + 2);
+      @(negedge core_clk);
+      void'(store(lines[4], byte_range(5, 20) | byte_range(70, 80)));
+      void'(store(lines[5], byte_range(33, 40) | byte_range(100, 120)));
+      repeat (offset) @(posedge core_clk);
+      u_l2.fill_hold <= 0;
+      wait_quiet();
+      void'(load(lines[4], FULL, HINT_HIT));
+      void'(load(lines[5], FULL, HINT_HIT));
+      wait_drained();
+    end
+
+    // Two stores to one line, and a load right behind a store
+    $display("stores: stores and loads to one line");
+    void'(store(lines[6], random_mask()));
+    void'(store(lines[6], random_mask()));
+    void'(load(lines[6], FULL, HINT_HIT));
+    addr = fresh_any();
+    void'(store(addr, random_mask()));
+    void'(load(addr, FULL, HINT_MISS));
+    void'(store(lines[7], random_mask()));
+    void'(load(lines[7], FULL, HINT_HIT));
+    wait_quiet();
+
+    // Stores with an empty mask send nothing, are not counted and hold no release
+    $display("stores: empty masks");
+    u_l2.ack_hold = 1;
+    beats_before = u_l2.beats_total;
+    void'(store(lines[0], EMPTY));
+    void'(store(fresh_any(), EMPTY, SYSTEM));
+    void'(release_(AGENT));
+    tag = load(lines[0], FULL, HINT_HIT);
+    wait_accepted(tag);
+    repeat (12) @(posedge core_clk);
+    if (!response_seen(tag)) begin
+      fail("a release waited for stores with an empty mask");
+    end
+    if (u_l2.beats_total != beats_before) begin
+      fail("a store with an empty mask sent a beat");
+    end
+    expect_store_counters(0, 0);
+
+    // A release holds later requests until the store before it is acknowledged
+    void'(store(lines[1], FULL));
+    void'(release_(SYSTEM));
+    tag = load(lines[1], FULL, HINT_HIT);
+    repeat (60) @(posedge core_clk);
+    if (response_seen(tag)) begin
+      fail("a load passed a release while an earlier store was unacknowledged");
+    end
+    expect_store_counters(1, 0);
+    u_l2.ack_hold = 0;
+    wait_quiet();
+
+    // Reserved operations have no effect
+    $display("stores: reserved operations");
+    beats_before = u_l2.beats_total;
+    reads_before = u_l2.reads_total;
+    for (int op = 5; op < 8; op++) begin
+      void'(send(3'(op), 1'($urandom), lines[2], random_mask()));
+      void'(send(3'(op), 1'($urandom), fresh_any(), FULL));
+    end
+    void'(load(lines[2], FULL, HINT_HIT));
+    wait_quiet();
+    if (u_l2.beats_total != beats_before || u_l2.reads_total != reads_before) begin
+      fail("a reserved operation reached the L2");
+    end
+    u_l2.ack_hold = 1;
+    void'(store(lines[3], FULL));
+    void'(send(3'd5, 1, lines[3], FULL));
+    void'(send(3'd7, 0, lines[3], FULL));
+    tag = load(lines[4], FULL, HINT_HIT);
+    wait_accepted(tag);
+    repeat (12) @(posedge core_clk);
+    if (!response_seen(tag)) begin
+      fail("a reserved operation held a later load like a release");
+    end
+    u_l2.ack_hold = 0;
+    wait_quiet();
+    check_counters_add_up();
+  endtask
+
+  // Acquire and release
+
+  task automatic test_ordering();
+    line_t lines [$];
+    line_t addr;
+    int tag;
+    int stores_sent;
+    int system_sent;
+    int low_cycles;
+    longint beats_before;
+    longint reads_before;
+    longint accepted_before;
+    logic [2:0] scopes [3];
+
+    bring_up();
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(fresh_any());
+    end
+    warm(lines);
+
+    // Store D, release, store F with D's acknowledgment delayed
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      scopes[0] = 3'b000;
+      scopes[1] = 3'b110;
+      scopes[2] = 3'b001;
+      $display("ordering: store, %s release, store with the first acknowledgment held",
+               scopes[pattern][1] ? "system" : "agent");
+      u_l2.ack_hold = 1;
+      beats_before = u_l2.beats_total;
+      void'(store(fresh_any(), FULL, scopes[pattern][0]));
+      void'(release_(scopes[pattern][1]));
+      void'(store(fresh_any(), FULL, scopes[pattern][2]));
+      repeat (40) @(posedge core_clk);
+      if (u_l2.beats_total != beats_before + 2) begin
+        fail("a store behind a release left before the earlier store was acknowledged");
+      end
+      u_l2.ack_hold = 0;
+      wait_quiet();
+    end
+
+    // Release right behind a store that waits for request credits
+    $display("ordering: release behind a store with no request credits");
+    drain_credits();
+    void'(store(fresh_any(), FULL));
+    void'(release_(AGENT));
+    tag = load(lines[0], FULL, HINT_HIT);
+    void'(store(fresh_any(), FULL));
+    repeat (30) @(posedge core_clk);
+    if (response_seen(tag)) begin
+      fail("a load passed a release whose store had not been sent");
+    end
+    u_l2.credit_hold = 0;
+    wait_quiet();
+
+    // Store, release, store with the release at the head while the first store's acknowledgment is late
+    $display("ordering: release at the queue head with an acknowledgment outstanding");
+    u_l2.ack_delay_min = 30;
+    u_l2.ack_delay_max = 30;
+    void'(store(lines[1], random_mask()));
+    void'(release_(AGENT));
+    void'(store(lines[2], random_mask()));
+    void'(load(lines[1], FULL, HINT_HIT));
+    void'(load(lines[2], FULL, HINT_HIT));
+    wait_quiet();
+    u_l2.ack_delay_min = 1;
+    u_l2.ack_delay_max = 1;
+
+    // A release with no store outstanding costs one slot
+    tag = load(lines[3], FULL, HINT_HIT);
+    void'(release_(SYSTEM));
+    tag = load(lines[3], FULL, HINT_HIT);
+    wait_accepted(tag);
+    repeat (10) @(posedge core_clk);
+    if (!response_seen(tag)) begin
+      fail("a release with no store outstanding delayed a later load");
+    end
+    wait_quiet();
+
+    // 1,030 stores with acknowledgments withheld never wrap the counters
+    $display("ordering: 1030 stores with acknowledgments withheld");
+    u_l2.ack_hold = 1;
+    accepted_before = accepted_total;
+    for (int n = 0; n < 1030; n++) begin
+      void'(store(lines[n % 8], byte_range(0, 63), (n % 3 == 0) ? SYSTEM : AGENT));
+    end
+    low_cycles = 0;
+    while (request_q.size() > 0 && low_cycles < 200) begin
+      @(posedge core_clk);
+      low_cycles = lsu_req_ready ? 0 : low_cycles + 1;
+    end
+    stores_sent = int'(accepted_total - accepted_before);
+    system_sent = (stores_sent + 2) / 3;
+    $display("ordering: %0d stores accepted before lsu_req_ready stayed low", stores_sent);
+    if (stores_sent > 1023) begin
+      fail($sformatf("%0d stores accepted without acknowledgment, the counters hold 1023", stores_sent));
+    end
+    if (stores_sent < 1016) begin
+      fail($sformatf("lsu_req_ready fell after only %0d unacknowledged stores", stores_sent));
+    end
+    expect_store_counters(stores_sent, system_sent);
+    u_l2.ack_hold = 0;
+    wait_quiet(40000);
+    expect_store_counters(0, 0);
+    expect_register(REG_STATUS, 32'h1, 32'h7);
+
+    // Acquire in every slot around both beats of a two-beat fill
+    $display("ordering: acquires around a two-beat fill");
+    u_l2.fill_delay_min = 0;
+    u_l2.fill_delay_max = 0;
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int gap = 0; gap < 15; gap++) begin
+        addr = fresh_any();
+        u_l2.fill_hold = 1;
+        reads_before = u_l2.reads_total;
+        if (variant == 2) begin
+          void'(constant_load(addr, FULL, HINT_MISS));
+        end else begin
+          void'(load(addr, FULL, HINT_MISS));
+        end
+        wait_reads(reads_before + 1);
+        repeat (4) @(posedge core_clk);
+        @(negedge core_clk);
+        void'(acquire((variant == 1) ? SYSTEM : AGENT, gap));
+        repeat (6) @(posedge core_clk);
+        u_l2.fill_hold <= 0;
+        wait_drained();
+
+        // A regular line is gone after the acquire, a kernel-constant one stays
+        void'(load(addr, FULL, (variant == 2) ? HINT_HIT : HINT_MISS));
+        wait_drained();
+      end
+    end
+
+    // Constant load, regular fill of another sector, agent acquire
+    $display("ordering: regular fill into a kernel-constant line, then an agent acquire");
+    addr = fresh_any();
+    void'(constant_load(addr, sector_mask(4'b0001), HINT_MISS));
+    wait_drained();
+    void'(load(addr, sector_mask(4'b0010), HINT_MISS));
+    wait_drained();
+    external_write(addr, sector_mask(4'b0011));
+    void'(acquire(AGENT));
+    void'(load(addr, sector_mask(4'b0010), HINT_MISS | HINT_FRESH));
+    wait_drained();
+    void'(load(addr, sector_mask(4'b0001), HINT_MISS | HINT_FRESH));
+    wait_drained();
+
+    // Load miss, acquire, load: neither fill installs
+    $display("ordering: acquire between two misses to one line");
+    addr = fresh_any();
+    u_l2.fill_hold = 1;
+    reads_before = u_l2.reads_total;
+    void'(load(addr, FULL, HINT_MISS));
+    wait_reads(reads_before + 1);
+    void'(acquire(AGENT));
+    void'(load(addr, FULL, HINT_MISS));
+    wait_reads(reads_before + 2);
+    u_l2.fill_hold = 0;
+    wait_drained();
+    external_write(addr, FULL);
+    void'(load(addr, FULL, HINT_MISS | HINT_FRESH));
+    wait_drained();
+
+    // Lookups right behind an acquire miss
+    $display("ordering: lookups right behind acquires");
+    warm('{lines[0], lines[1]});
+    void'(acquire(AGENT));
+    void'(load(lines[0], FULL, HINT_MISS));
+    wait_drained();
+    void'(acquire(SYSTEM));
+    void'(load(lines[0], FULL, HINT_MISS));
+    wait_drained();
+    addr = fresh_any();
+    void'(constant_load(addr, FULL, HINT_MISS));
+    wait_drained();
+    void'(acquire(AGENT));
+    void'(load(addr, FULL, HINT_HIT));
+    void'(acquire(SYSTEM));
+    void'(load(addr, FULL, HINT_MISS));
+    wait_drained();
+
+    // Acknowledgments out of order, both scopes, with releases between
+    $display("ordering: random stores and releases with acknowledgments out of order");
+    u_l2.ack_any_order = 1;
+    u_l2.ack_delay_min = 1;
+    u_l2.ack_delay_max = 30;
+    random_traffic(400, lines, 50, 2, 15, 0);
+    wait_quiet();
+    expect_store_counters(0, 0);
+    expect_register(REG_STATUS, 32'h1, 32'h7);
+    check_counters_add_up();
+  endtask
+
+  // VRF backpressure and stalls
+
+  task automatic test_backpressure();
+    line_t lines [$];
+    line_t pool [$];
+    int target;
+
+    bring_up();
+    for (int i = 0; i < 64; i++) begin
+      lines.push_back(fresh_line(i));
+    end
+    warm(lines);
+
+    // Random ready with mixed traffic
+    $display("backpressure: random vrf_rsp_ready");
+    pool = lines;
+    for (int i = 0; i < 16; i++) begin
+      pool.push_back(fresh_any());
+    end
+    ready_low_percent = 50;
+    u_l2.fill_delay_min = 1;
+    u_l2.fill_delay_max = 10;
+    random_traffic(1500, pool, 15, 1, 2, 0);
+    wait_quiet();
+    ready_low_percent = 0;
+
+    // Ready low for 100 cycles in a hit stream
+    $display("backpressure: 100-cycle drops of vrf_rsp_ready");
+    warm(lines);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 300; i++) begin
+        void'(load(lines[(i * 7 + round) % 64], FULL, HINT_HIT));
+      end
+      repeat (50 + 30 * round) @(posedge core_clk);
+      ready_low_cycles <= 100;
+      wait_drained();
+    end
+
+    // Stalls aligned with each stage of a hit, a miss and an acquire
+    $display("backpressure: stalls aligned with each stage");
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int delay = 0; delay < 8; delay++) begin
+        for (int length = 1; length < 4; length += 2) begin
+          if (kind == 2) begin
+            warm('{lines[0], lines[1], lines[2], lines[3]});
+          end
+          for (int k = 0; k < 4; k++) begin
+            void'(load(lines[k], FULL, HINT_HIT));
+          end
+          case (kind)
+            0: target = load(lines[4], FULL, HINT_HIT);
+            1: target = load(fresh_any(), FULL, HINT_MISS);
+            default: target = acquire(AGENT);
+          endcase
+          for (int k = 0; k < 3; k++) begin
+            if (kind == 2) begin
+              void'(load(lines[k], FULL, HINT_MISS));
+            end else begin
+              void'(load(lines[5 + k], FULL, HINT_HIT));
+            end
+          end
+          wait_accepted(target);
+          repeat (delay) @(posedge core_clk);
+          ready_low_cycles <= length;
+          wait_drained();
+        end
+      end
+    end
+
+    // Random ready on hits in every set, with one miss per set among them
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("backpressure: random vrf_rsp_ready on hits in every set, %0d%% low", pass ? 70 : 30);
+      void'(acquire(SYSTEM));
+      lines.delete();
+      for (int i = 0; i < 64; i++) begin
+        lines.push_back(fresh_line(i));
+      end
+      warm(lines);
+      ready_low_percent = pass ? 70 : 30;
+      for (int i = 0; i < 1280; i++) begin
+        if (i % 20 == 19) begin
+          void'(load(fresh_line(i / 20), FULL, HINT_MISS));
+        end else begin
+          void'(load(lines[$urandom_range(63)], FULL, HINT_HIT));
+        end
+        if ($urandom_range(7) == 0) begin
+          @(posedge core_clk);
+        end
+      end
+      wait_drained();
+      ready_low_percent = 0;
+    end
+    check_counters_add_up();
+  endtask
+
+  // Resets
+
+  task automatic test_resets();
+    line_t pool [$];
+    line_t addr;
+    int tag;
+    int status;
+    logic [31:0] value;
+
+    // Random start: run unreset with junk on the inputs, then reset at the minimum length
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    ready_low_percent = 30;
+    repeat (20 + $urandom_range(40)) @(posedge core_clk);
+    ready_low_percent = 0;
+    $display("resets: both resets at the minimum length from a random start");
+    pulse_reset(1, 1);
+    wait_link();
+    basic_check("resets: after the first reset");
+    for (int i = 0; i < 24; i++) begin
+      pool.push_back(fresh_any());
+    end
+
+    // Minimum length, alone and together
+    $display("resets: core reset alone at the minimum length");
+    pulse_reset(1, 0);
+    wait_link();
+    basic_check("resets: after the core reset");
+
+    $display("resets: APB reset alone at the minimum length");
+    set_no_allocate(1);
+    pulse_reset(0, 1);
+    repeat (4) @(posedge apb_clk);
+    expect_register(REG_CTRL, 0);
+    expect_miss_then_hit(fresh_any());
+
+    $display("resets: both resets together at the minimum length");
+    pulse_reset(1, 1);
+    wait_link();
+    basic_check("resets: after both resets");
+
+    // Core reset alone in mid-traffic, with junk on the link while it is down
+    u_l2.fill_delay_min = 2;
+    u_l2.fill_delay_max = 30;
+    u_l2.ack_delay_min = 1;
+    u_l2.ack_delay_max = 30;
+    u_l2.junk_inbound = 1;
+    for (int round = 0; round < 3; round++) begin
+      $display("resets: core reset in mid-traffic, round %0d", round);
+      set_no_allocate(round == 1);
+      fork
+        random_traffic(300, pool, 25, 2, 3, 1);
+        begin
+          repeat (100 + $urandom_range(300)) @(posedge core_clk);
+          pulse_reset(1, 0, RESET_MIN_NS + real'($urandom_range(30)));
+        end
+      join
+      wait_link();
+      wait_quiet();
+      expect_register(REG_CTRL, (round == 1) ? 32'h1 : 32'h0);
+      expect_register(REG_STATUS, 32'h1, 32'h7);
+      set_no_allocate(0);
+      addr = fresh_any();
+      void'(store(addr, FULL));
+      void'(load(fresh_any(), FULL, HINT_MISS));
+      wait_quiet();
+      void'(load(addr, FULL, HINT_MISS));
+      wait_drained();
+    end
+
+    // The first request after a core reset is taken at the first ready edge, with CTRL applied
+    $display("resets: a load and a store in the first cycle after a core reset");
+    set_no_allocate(1);
+    addr = fresh_any();
+    assert_resets(1, 0);
+    #(RESET_MIN_NS);
+    tag = load(addr, FULL, HINT_MISS);
+    repeat (3) @(posedge core_clk);
+    release_resets(1, 0);
+    wait_accepted(tag);
+    if (accept_cycle_of_tag[tag] != first_ready_after_reset) begin
+      fail("the first request after a core reset was not taken at the first ready edge");
+    end
+    wait_drained();
+    void'(load(addr, FULL, HINT_MISS));
+    wait_drained();
+    set_no_allocate(0);
+    addr = fresh_any();
+    assert_resets(1, 0);
+    #(RESET_MIN_NS);
+    tag = store(addr, FULL);
+    void'(release_(AGENT));
+    repeat (3) @(posedge core_clk);
+    release_resets(1, 0);
+    wait_accepted(tag);
+    if (accept_cycle_of_tag[tag] != first_ready_after_reset) begin
+      fail("the first store after a core reset was not taken at the first ready edge");
+    end
+    wait_link();
+    wait_quiet();
+    expect_miss_then_hit(addr);
+
+    // APB reset alone in mid-traffic, with APB accesses running
+    $display("resets: APB reset in mid-traffic");
+    set_no_allocate(1);
+    fork
+      random_traffic(300, pool, 25, 2, 3, 1);
+      begin
+        repeat (100 + $urandom_range(200)) @(posedge core_clk);
+        pulse_reset(0, 1, RESET_MIN_NS + real'($urandom_range(30)));
+      end
+      begin
+        for (int k = 0; k < 12; k++) begin
+          apb_access(0, (k % 2) ? REG_STATUS : REG_ID, '0, value, status);
+          if (status == APB_ERROR) begin
+            fail("APB access failed around an APB reset with the core running");
+          end
+          if (status == APB_OK && k % 2 == 0 && value != ID_VALUE) begin
+            fail($sformatf("ID read %h around an APB reset", value));
+          end
+        end
+      end
+    join
+    wait_quiet();
+    expect_register(REG_CTRL, 0);
+
+    // An APB access in the first cycle after the APB reset
+    $display("resets: APB access in the first cycle after an APB reset");
+    assert_resets(0, 1);
+    #(RESET_MIN_NS);
+    @(negedge apb_clk);
+    release_resets(0, 1);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = REG_ID;
+    @(posedge apb_clk);
+    apb_penable <= 1;
+    status = 0;
+    do begin
+      @(posedge apb_clk);
+      status++;
+    end while (!apb_pready && status < 50);
+    if (!apb_pready || apb_pslverr || apb_prdata != ID_VALUE) begin
+      fail($sformatf("ID access in the first cycle after an APB reset: pready %b pslverr %b data %h", apb_pready,
+                     apb_pslverr, apb_prdata));
+    end
+    apb_psel <= 0;
+    apb_penable <= 0;
+    set_no_allocate(1);
+    expect_register(REG_CTRL, 1);
+    set_no_allocate(0);
+
+    // Both resets in mid-traffic
+    $display("resets: both resets in mid-traffic");
+    fork
+      random_traffic(300, pool, 25, 2, 3, 1);
+      begin
+        repeat (100 + $urandom_range(300)) @(posedge core_clk);
+        pulse_reset(1, 1);
+      end
+    join
+    wait_link();
+    wait_quiet();
+    basic_check("resets: after both resets in mid-traffic");
+
+    // Core registers answer with an error while the core is in reset
+    $display("resets: core registers during a core reset");
+    assert_resets(1, 0);
+    #(100.0);
+    apb_access(0, REG_STATUS, '0, value, status);
+    if (status != APB_ERROR) begin
+      fail("STATUS read during a core reset did not end with apb_pslverr");
+    end
+    apb_access(1, REG_COMMAND, 32'h2, value, status);
+    if (status != APB_ERROR) begin
+      fail("COMMAND write during a core reset did not end with apb_pslverr");
+    end
+    apb_access(0, REG_LOAD_HITS, '0, value, status);
+    if (status != APB_ERROR) begin
+      fail("LOAD_HITS read during a core reset did not end with apb_pslverr");
+    end
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_CTRL, 0);
+    release_resets(1, 0);
+    wait_link();
+    basic_check("resets: after the long core reset");
+    u_l2.junk_inbound = 0;
+  endtask
+
+  // Resets in each cycle of a transfer between the clocks
+
+  task automatic test_handshake();
+    line_t addr;
+    longint start;
+    int read_cycles;
+    int command_cycles;
+    int limit;
+    int status;
+    bit core;
+    bit apb;
+    logic [31:0] value;
+    logic [11:0] access_addr;
+    logic [31:0] access_data;
+    bit access_write;
+
+    bring_up();
+    addr = fresh_any();
+    warm('{addr});
+
+    // Length of a snapshot read and of a command, in core cycles
+    start = cycle;
+    read_register(REG_STATUS, value);
+    read_cycles = int'(cycle - start);
+    start = cycle;
+    write_register(REG_COMMAND, 32'h2);
+    command_cycles = int'(cycle - start);
+    limit = ((read_cycles > command_cycles) ? read_cycles : command_cycles) + 4;
+    $display("handshake: snapshot read %0d core cycles, command %0d, resets swept over %0d cycles", read_cycles,
+             command_cycles, limit);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      core = (kind != 1);
+      apb = (kind != 0);
+      for (int transfer = 0; transfer < 3; transfer++) begin
+        $display("handshake: %s reset during %s", (kind == 0) ? "core" : (kind == 1) ? "APB" : "both",
+                 (transfer == 0) ? "a STATUS snapshot" : (transfer == 1) ? "an INVALIDATE command" :
+                 "a CLEAR_ERRORS command");
+        for (int offset = 0; offset < limit; offset += (transfer == 2) ? 3 : 1) begin
+          warm('{addr});
+          if (transfer == 2) begin
+            u_l2.inject_ack(AGENT);
+            repeat (4) @(posedge core_clk);
+            expect_register(REG_STATUS, 32'h3, 32'h7);
+          end
+          access_write = (transfer != 0);
+          access_addr = (transfer == 0) ? REG_STATUS : REG_COMMAND;
+          access_data = (transfer == 1) ? 32'h1 : 32'h2;
+          fork
+            apb_access(access_write, access_addr, access_data, value, status);
+            begin
+              while (!apb_psel) begin
+                @(posedge core_clk);
+              end
+              repeat (offset) @(posedge core_clk);
+              @(negedge core_clk);
+              pulse_reset(core, apb);
+            end
+          join
+          if (core) begin
+            wait_link();
+          end
+          repeat (4) @(posedge apb_clk);
+
+          // Outcome of the cut access: once the APB side can know of the core reset, it answers with an error
+          if (core && status == APB_OK && apb_done_cycle > core_fall_apb_cycle + 4) begin
+            fail($sformatf("an access in flight ended without apb_pslverr %0d APB cycles into a core reset",
+                           apb_done_cycle - core_fall_apb_cycle));
+          end
+          if (!apb && status == APB_ABORTED) begin
+            fail("an access aborted although only the core was reset");
+          end
+          if (!core && status == APB_ERROR) begin
+            fail("an access ended with apb_pslverr although the core was running");
+          end
+          if (transfer == 0 && status == APB_OK && (value & 32'h7) != 32'h1 && !(core && value == 32'h0)) begin
+            fail($sformatf("STATUS snapshot read %h around a reset", value));
+          end
+          if (transfer == 1) begin
+            void'(load(addr, FULL, (status == APB_OK || core) ? HINT_MISS : HINT_NONE));
+          end else begin
+            void'(load(addr, FULL, core ? HINT_MISS : HINT_HIT));
+          end
+          wait_drained();
+          if (transfer == 2) begin
+            if (status == APB_OK || core) begin
+              expect_register(REG_STATUS, 32'h1, 32'h7);
+            end
+            write_register(REG_COMMAND, 32'h2);
+          end
+          expect_register(REG_STATUS, 32'h1, 32'h7);
+        end
+      end
+    end
+    basic_check("handshake: after the sweep");
+  endtask
+
+  // Registers
+
+  task automatic test_apb();
+    line_t lines [$];
+    line_t addr;
+    logic [31:0] value;
+    int status;
+    logic [11:0] unmapped [$];
+    logic [11:0] core_registers [$];
+
+    bring_up();
+
+    // Identification and reset values
+    $display("apb: reset values");
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(12'h001, ID_VALUE);
+    expect_register(12'h003, ID_VALUE);
+    expect_register(REG_CTRL, 0, 32'h1);
+    expect_register(REG_COMMAND, 0);
+    expect_register(REG_STATUS, 32'h1);
+    expect_register(REG_PARITY_LOG, 0);
+    expect_register(REG_LOAD_HITS, 0);
+    expect_register(REG_LOAD_MISSES, 0);
+
+    // CTRL
+    $display("apb: CTRL");
+    write_register(REG_CTRL, 1);
+    expect_register(REG_CTRL, 1, 32'h1);
+    write_register(REG_CTRL, 32'hFFFF_FFFE);
+    expect_register(REG_CTRL, 0, 32'h1);
+
+    // Load counters
+    $display("apb: load counters");
+    for (int i = 0; i < 5; i++) begin
+      lines.push_back(fresh_any());
+      void'(hinted_load(lines[i], FULL, HINT_MISS));
+    end
+    wait_drained();
+    for (int i = 0; i < 7; i++) begin
+      void'(hinted_load(lines[i % 5], FULL, HINT_HIT));
+    end
+    wait_drained();
+    expect_register(REG_LOAD_HITS, 7);
+    expect_register(REG_LOAD_MISSES, 5);
+
+    // Store counters in STATUS
+    $display("apb: store counters and acknowledgment errors");
+    u_l2.ack_hold = 1;
+    for (int i = 0; i < 5; i++) begin
+      void'(store(lines[i], FULL, (i < 2) ? SYSTEM : AGENT));
+    end
+    wait_drained();
+    expect_store_counters(5, 2);
+    u_l2.ack_hold = 0;
+    wait_quiet();
+    expect_register(REG_STATUS, 32'h1);
+
+    // Acknowledgment with no store outstanding, then CLEAR_ERRORS
+    u_l2.inject_ack(AGENT);
+    repeat (4) @(posedge core_clk);
+    expect_register(REG_STATUS, 32'h3);
+    write_register(REG_COMMAND, 32'h2);
+    expect_register(REG_STATUS, 32'h1);
+    u_l2.inject_ack(SYSTEM);
+    repeat (4) @(posedge core_clk);
+    expect_register(REG_STATUS, 32'h3);
+    write_register(REG_COMMAND, 32'h2);
+    expect_register(REG_STATUS, 32'h1);
+    expect_register(REG_COMMAND, 0);
+
+    // INVALIDATE clears every line, kernel-constant ones too
+    $display("apb: INVALIDATE");
+    addr = fresh_any();
+    void'(constant_load(addr, FULL, HINT_MISS));
+    hinted_misses++;
+    wait_drained();
+    write_register(REG_COMMAND, 32'h1);
+    u_ref.acquire(1);
+    for (int i = 0; i < 5; i++) begin
+      void'(hinted_load(lines[i], FULL, HINT_MISS));
+    end
+    void'(hinted_load(addr, FULL, HINT_MISS));
+    wait_drained();
+    for (int i = 0; i < 5; i++) begin
+      void'(hinted_load(lines[i], FULL, HINT_HIT));
+    end
+    wait_drained();
+    check_hinted_counters();
+
+    // Each command bit acts alone
+    $display("apb: command bits");
+    addr = fresh_any();
+    warm('{addr});
+    u_l2.inject_ack(AGENT);
+    repeat (4) @(posedge core_clk);
+    write_register(REG_COMMAND, 32'h1);
+    u_ref.acquire(1);
+    expect_register(REG_STATUS, 32'h3);
+    write_register(REG_CTRL, 0);
+    expect_register(REG_STATUS, 32'h3);
+    warm('{addr});
+    write_register(REG_COMMAND, 32'h2);
+    expect_register(REG_STATUS, 32'h1);
+    void'(load(addr, FULL, HINT_HIT));
+    wait_drained();
+    u_l2.inject_ack(SYSTEM);
+    repeat (4) @(posedge core_clk);
+    write_register(REG_COMMAND, 32'h3);
+    u_ref.acquire(1);
+    expect_register(REG_STATUS, 32'h1);
+    void'(load(addr, FULL, HINT_MISS));
+    wait_drained();
+    check_counters_add_up();
+
+    // Unmapped addresses
+    $display("apb: unmapped addresses");
+    unmapped = '{12'h00C, 12'h020, 12'h024, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    for (int i = 0; i < 8; i++) begin
+      value = 32'($urandom_range(1023)) << 2;
+      if (value >= 32'h020) begin
+        unmapped.push_back(12'(value));
+      end
+    end
+    write_register(REG_CTRL, 1);
+    foreach (unmapped[i]) begin
+      apb_access(0, unmapped[i], '0, value, status);
+      if (status != APB_ERROR) begin
+        fail($sformatf("read of unmapped %h ended with status %0d", unmapped[i], status));
+      end
+      apb_access(1, unmapped[i], 32'h0, value, status);
+      if (status != APB_ERROR) begin
+        fail($sformatf("write of unmapped %h ended with status %0d", unmapped[i], status));
+      end
+    end
+    expect_register(REG_CTRL, 1, 32'h1);
+    write_register(REG_CTRL, 0);
+
+    // Core registers during a core reset
+    $display("apb: core registers during a core reset");
+    assert_resets(1, 0);
+    #(100.0);
+    core_registers = '{REG_STATUS, REG_PARITY_LOG, REG_LOAD_HITS, REG_LOAD_MISSES};
+    foreach (core_registers[i]) begin
+      apb_access(0, core_registers[i], '0, value, status);
+      if (status != APB_ERROR) begin
+        fail($sformatf("read of %h during a core reset ended with status %0d", core_registers[i], status));
+      end
+    end
+    apb_access(1, REG_COMMAND, 32'h1, value, status);
+    if (status != APB_ERROR) begin
+      fail("INVALIDATE during a core reset did not end with apb_pslverr");
+    end
+    expect_register(REG_ID, ID_VALUE);
+    write_register(REG_CTRL, 1);
+    expect_register(REG_CTRL, 1, 32'h1);
+    release_resets(1, 0);
+    wait_link();
+    expect_register(REG_CTRL, 1, 32'h1);
+    write_register(REG_CTRL, 0);
+    basic_check("apb: after the core reset");
+  endtask
+
+  // Tag parity errors, injected through the tag macro model
+
+  task automatic flip_next_read(int set, logic [63:0] mask);
+    int unsigned done_before = l1d_tb_pkg::tag_flip_reads_done;
+    l1d_tb_pkg::tag_flip_set = 6'(set);
+    l1d_tb_pkg::tag_flip_mask = mask;
+    l1d_tb_pkg::tag_flip_read = 1;
+    fork
+      begin
+        int waited = 0;
+        while (l1d_tb_pkg::tag_flip_reads_done == done_before && waited < 100) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        @(negedge core_clk);
+        l1d_tb_pkg::tag_flip_read = 0;
+        if (waited >= 100) begin
+          fail("the tag macro model corrupted no read");
+        end
+      end
+    join_none
+  endtask
+
+  task automatic corrupt_stored(int set, logic [63:0] mask);
+    l1d_tb_pkg::tag_flip_set = 6'(set);
+    l1d_tb_pkg::tag_flip_mask = mask;
+    l1d_tb_pkg::tag_corrupt_count++;
+    @(posedge core_clk);
+  endtask
+
+  task automatic test_parity();
+    line_t addr;
+    int set;
+    int way;
+    logic [31:0] log_value;
+    logic [63:0] way_bit;
+    logic [63:0] other_bit;
+
+    bring_up();
+    set = int'($urandom_range(63));
+    addr = fresh_line(set);
+    warm('{addr});
+
+    // One read bit flipped in every way of the set
+    $display("parity: read bit flipped on a valid way");
+    flip_next_read(set, 64'h0000_0001_0000_0001);
+    void'(load(addr, FULL, HINT_MISS));
+    wait_drained();
+    expect_register(REG_STATUS, 32'h5, 32'h7);
+    read_register(REG_PARITY_LOG, log_value);
+    way = int'(log_value[7:6]);
+    if (log_value[5:0] != 6'(set) || log_value[15:8] != 8'd1) begin
+      fail($sformatf("PARITY_LOG %h after one error in set %0d", log_value, set));
+    end
+    void'(load(addr, FULL, HINT_HIT));
+    wait_drained();
+
+    // A stored bit flipped on the line's way
+    $display("parity: stored bit flipped on a valid way");
+    way_bit = way[0] ? 64'h0000_0020_0000_0000 : 64'h0000_0000_0000_0020;
+    other_bit = way[0] ? 64'h0000_0000_0000_0020 : 64'h0000_0020_0000_0000;
+    corrupt_stored(set, way_bit);
+    void'(load(addr, FULL, HINT_MISS));
+    wait_drained();
+    expect_register(REG_PARITY_LOG, {16'd0, 8'd2, 2'(way), 6'(set)});
+    void'(load(addr, FULL, HINT_HIT));
+    wait_drained();
+
+    // Ways with no valid sector are not checked
+    $display("parity: errors on invalid ways are ignored");
+    corrupt_stored(set, other_bit);
+    void'(load(addr, FULL, HINT_HIT));
+    wait_drained();
+    expect_register(REG_PARITY_LOG, {16'd0, 8'd2, 2'(way), 6'(set)});
+
+    // CLEAR_ERRORS, then the count saturates
+    write_register(REG_COMMAND, 32'h2);
+    expect_register(REG_PARITY_LOG, 0);
+    expect_register(REG_STATUS, 32'h1, 32'h7);
+    $display("parity: 258 errors saturate the count");
+    for (int n = 0; n < 258; n++) begin
+      corrupt_stored(set, way_bit);
+      void'(load(addr, FULL, HINT_MISS));
+      wait_drained();
+    end
+    expect_register(REG_PARITY_LOG, {16'd0, 8'd255, 2'(way), 6'(set)});
+    expect_register(REG_STATUS, 32'h5, 32'h7);
+  endtask
+
+  // Long random run
+
+  task automatic test_random();
+    line_t pool [$];
+    int seed;
+    logic [31:0] value;
+    int status;
+
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    u_l2.credit_limit = 4 + int'($urandom_range(11));
+    bring_up();
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        pool.push_back(fresh_line(i));
+      end
+    end
+    for (int i = 0; i < 48; i++) begin
+      pool.push_back(fresh_any());
+    end
+    for (int i = 0; i < 16; i++) begin
+      u_l2.shared_lines.push_back(pool[i * 5]);
+    end
+    $display("random: %0d request credits", u_l2.credit_limit);
+    u_l2.fill_delay_min = 1;
+    u_l2.fill_delay_max = 40;
+    u_l2.fill_any_order = 1;
+    u_l2.fill_gap_percent = 20;
+    u_l2.ack_delay_min = 1;
+    u_l2.ack_delay_max = 40;
+    u_l2.ack_any_order = 1;
+    u_l2.other_unit_percent = 2;
+    ready_low_percent = 25;
+    for (int block = 0; block < 8; block++) begin
+      case (block % 4)
+        0: ready_low_cycles = 100;
+        1: begin
+          u_l2.credit_hold = 1;
+          fork
+            begin
+              repeat (60) @(posedge core_clk);
+              u_l2.credit_hold = 0;
+            end
+          join_none
+        end
+        2: begin
+          u_l2.ack_hold = 1;
+          fork
+            begin
+              repeat (150) @(posedge core_clk);
+              u_l2.ack_hold = 0;
+            end
+          join_none
+        end
+        default: begin
+          fork
+            begin
+              write_register(REG_CTRL, 32'($urandom_range(1)));
+              write_register(REG_COMMAND, 32'h1);
+              u_ref.acquire(1);
+            end
+          join_none
+        end
+      endcase
+      random_traffic(800, pool, 25, 2, 3, 1);
+      $display("random: %0d requests issued, %0d responses so far", 800 * (block + 1), responses_total);
+    end
+    u_l2.other_unit_percent = 0;
+    wait_quiet(60000);
+    $display("random: %0d writes by other units", u_l2.other_unit_writes);
+    write_register(REG_CTRL, 0);
+    apb_access(0, REG_STATUS, '0, value, status);
+    if (status != APB_OK || value[1] || value[21:12] != 0) begin
+      fail($sformatf("STATUS %h after random traffic", value));
+    end
+    check_counters_add_up();
+  endtask
+
+  // Counterexamples of the protocol models
+
+  function automatic string strip(string text);
+    int first = 0;
+    int last = text.len() - 1;
+    while (first <= last && (text[first] == " " || text[first] == "\t")) begin
+      first++;
+    end
+    while (last >= first && (text[last] == "\n" || text[last] == "\r" || text[last] == " " || text[last] == "\t")) begin
+      last--;
+    end
+    return (last < first) ? "" : text.substr(first, last);
+  endfunction
+
+  function automatic mask_t case_mask(string text);
+    mask_t value;
+    if (text.len() == 1) begin
+      return sector_mask(4'(text.atohex()));
+    end
+    for (int digit = 0; digit < text.len(); digit++) begin
+      value = {value[123:0], 4'(text.substr(digit, digit).atohex())};
+    end
+    return value;
+  endfunction
+
+  function automatic logic [2:0] case_hint(string text);
+    logic [2:0] hint = HINT_NONE;
+    for (int start = 0; start < text.len(); start++) begin
+      if (text.substr(start, start + 2) == "hit") begin
+        hint |= HINT_HIT;
+      end else if (text.substr(start, start + 3) == "miss") begin
+        hint |= HINT_MISS;
+      end else if (text.substr(start, start + 4) == "fresh") begin
+        hint |= HINT_FRESH;
+      end
+    end
+    return hint;
+  endfunction
+
+  // Replay one case file
+  task automatic run_case(string name);
+    int file;
+    int number = 0;
+    int fields;
+    string text;
+    string op;
+    string word [4];
+    logic [26:0] case_tag_base;
+    line_t addr;
+    logic scope;
+
+    file = $fopen({"tests/cases/", name}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open tests/cases/%s", name));
+      return;
+    end
+    $display("cases: %s", name);
+    tag_count += 1000;
+    case_tag_base = tag_base + 27'(tag_count);
+    while ($fgets(text, file) != 0) begin
+      number++;
+      text = strip(text);
+      if (text.len() == 0 || text[0] == "#") begin
+        continue;
+      end
+      foreach (word[i]) begin
+        word[i] = "";
+      end
+      fields = $sscanf(text, "%s %s %s %s %s", op, word[0], word[1], word[2], word[3]);
+      addr = {case_tag_base + 27'(word[1].atoi()), 6'(word[0].atoi())};
+      scope = (word[3] == "system" || word[0] == "system") ? SYSTEM : AGENT;
+      case (op)
+        "load": void'(load(addr, case_mask(word[2]), case_hint(word[3])));
+        "const": void'(constant_load(addr, case_mask(word[2]), case_hint(word[3])));
+        "store": void'(store(addr, case_mask(word[2]), scope));
+        "acquire": void'(acquire(scope));
+        "release": void'(release_(scope));
+        "reserved": void'(send(3'(word[0].atoi()), 1'($urandom), fresh_any(), random_mask()));
+        "wait": repeat (word[0].atoi()) @(posedge core_clk);
+        "drain": wait_drained();
+        "quiet": wait_quiet();
+        "hold", "free": begin
+          case (word[0])
+            "fills": u_l2.fill_hold = (op == "hold");
+            "acks": u_l2.ack_hold = (op == "hold");
+            "credits": u_l2.credit_hold = (op == "hold");
+            default: fail($sformatf("%s line %0d: nothing called %s to hold", name, number, word[0]));
+          endcase
+        end
+        "other": begin
+          wait_drained();
+          external_write(addr, case_mask(word[2]));
+        end
+        "ctrl": set_no_allocate(word[0].atoi() != 0);
+        "invalidate": begin
+          write_register(REG_COMMAND, 32'h1);
+          u_ref.acquire(1);
+        end
+        "reset": begin
+          pulse_reset(word[0] != "apb", word[0] != "core");
+          if (word[0] != "apb") begin
+            wait_link();
+          end
+        end
+        default: fail($sformatf("%s line %0d: unknown command %s", name, number, op));
+      endcase
+    end
+    $fclose(file);
+    u_l2.fill_hold = 0;
+    u_l2.ack_hold = 0;
+    u_l2.credit_hold = 0;
+    wait_quiet();
+  endtask
+
+  // Replay every case that tests/cases/index.txt names
+  task automatic test_cases();
+    int index;
+    int count = 0;
+    string text;
+
+    index = $fopen("tests/cases/index.txt", "r");
+    if (index == 0) begin
+      fail("cannot open tests/cases/index.txt");
+      return;
+    end
+    bring_up();
+    while ($fgets(text, index) != 0) begin
+      text = strip(text);
+      if (text.len() != 0 && text[0] != "#") begin
+        run_case(text);
+        count++;
+      end
+    end
+    $fclose(index);
+    if (count == 0) begin
+      fail("tests/cases/index.txt names no case");
+    end
+    $display("cases: %0d cases replayed", count);
+    check_counters_add_up();
+  endtask
