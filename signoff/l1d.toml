@@ -11,7 +11,7 @@ gds = "build/final/l1d.gds"
 
 # Seven-layer stack, written at build time from the installed kit
 [platform]
-lef = ["build/kit/tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+lef = ["build/kit/tech.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
 
 # Macros with own models and power-free Liberty copies
 [[macro]]

@@ -1,0 +1,87 @@
+# Layout through global route
+
+BACK := $(BUILD)/back
+KIT := $(BUILD)/kit
+BACK_NETLIST ?= $(BUILD)/synth/l1d.v
+BACK_SDC ?= constraints/l1d_func.sdc
+
+# Kit views
+TECH_LEF ?= $(KIT)/tech.lef
+CELL_LEFS ?= $(sort $(wildcard $(KIT)/cells/*.lef))
+MACRO_LEFS ?= $(KIT)/macros/fakeram_256x128.lef $(KIT)/macros/fakeregfile_64x64.lef
+LIB_FILES ?= $(shell cat $(KIT)/slow.libs 2>/dev/null)
+TRACKS_TCL ?= $(KIT)/make_tracks.tcl
+RC_TCL ?= $(KIT)/setRC.tcl
+
+OPENROAD ?= openroad
+
+# The global route stage draws its pictures on a virtual display (package xvfb).
+PLACE_DENSITY ?= 0.60
+PLACE_TIMING_DRIVEN ?= 0
+BACK_ENV = BACK_DIR=$(BACK) THREADS=$(THREADS) NETLIST=$(BACK_NETLIST) SDC_FILE=$(BACK_SDC) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+  LIB_FILES="$(LIB_FILES)" TRACKS_TCL=$(TRACKS_TCL) RC_TCL=$(RC_TCL)
+
+# Run one stage script and keep its log
+# $(1) script, $(2) log name, $(3) more settings, $(4) OpenROAD command in place of the plain one
+define run_stage
+	@mkdir -p $(BACK)/logs $(BACK)/reports
+	set -o pipefail; $(BACK_ENV) $(3) $(if $(4),$(4),$(OPENROAD)) -no_init -no_splash -exit -threads $(THREADS) $(1) \
+	  2>&1 | tee $(BACK)/logs/$(2).log
+endef
+
+.PHONY: floorplan pdn scan gplace place groute check-floorplan check-floorplan-bad back-clean FORCE
+
+floorplan: $(BACK)/2_floorplan.odb
+pdn: $(BACK)/3_pdn.odb
+scan: $(BACK)/4_scan.odb
+gplace: $(BACK)/5_gplace.odb
+place: $(BACK)/6_placed.odb
+groute: $(BACK)/7_groute.odb
+
+# Track inputs by content, so a rewritten but equal file rebuilds nothing
+$(BACK)/inputs.md5: $(BACK_NETLIST) $(BACK_SDC) $(TECH_LEF) $(KIT)/slow.libs $(CELL_LEFS) $(MACRO_LEFS) $(LIB_FILES) \
+                    $(TRACKS_TCL) $(RC_TCL) flow/common.tcl FORCE
+	@mkdir -p $(BACK)
+	@echo "THREADS=$(THREADS)" > $@.new
+	@md5sum $(filter-out FORCE,$^) >> $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BACK)/2_floorplan.odb: flow/floorplan.tcl $(BACK)/inputs.md5
+	$(call run_stage,flow/floorplan.tcl,2_floorplan)
+
+$(BACK)/3_pdn.odb: flow/pdn.tcl $(BACK)/2_floorplan.odb
+	$(call run_stage,flow/pdn.tcl,3_pdn)
+
+$(BACK)/4_scan.odb: flow/scan_replace.tcl $(BACK)/3_pdn.odb
+	$(call run_stage,flow/scan_replace.tcl,4_scan)
+
+$(BACK)/5_gplace.odb $(BACK)/chains.txt &: flow/place.tcl flow/scan_stitch.tcl $(BACK)/4_scan.odb
+	$(call run_stage,flow/place.tcl,5_gplace,PLACE_STEP=global PLACE_DENSITY=$(PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN))
+
+$(BACK)/6_placed.odb: flow/place.tcl $(BACK)/5_gplace.odb
+	$(call run_stage,flow/place.tcl,6_placed,PLACE_STEP=detail)
+
+$(BACK)/7_groute.odb: flow/groute.tcl $(BACK)/6_placed.odb
+	$(call run_stage,flow/groute.tcl,7_groute,,xvfb-run -a $(OPENROAD) -gui)
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(BACK)/6_placed.odb $(BACK)/chains.txt scripts/check_floorplan.tcl
+	@mkdir -p $(BACK)/logs
+	set -o pipefail; BACK_DIR=$(BACK) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  2>&1 | tee $(BACK)/logs/check_floorplan.log
+
+# Show that the check fails on a data macro turned the wrong way
+check-floorplan-bad: $(BACK)/6_placed.odb $(BACK)/chains.txt scripts/check_floorplan.tcl tests/cases/turned_macro.tcl
+	@mkdir -p $(BACK)/logs $(BACK)/bad
+	BACK_DIR=$(BACK) CHECK_DB=$(BACK)/bad/turned_macro.odb $(OPENROAD) -no_init -no_splash -exit \
+	  tests/cases/turned_macro.tcl
+	set -o pipefail; BACK_DIR=$(BACK) CHECK_DB=$(BACK)/bad/turned_macro.odb $(OPENROAD) -no_init -no_splash \
+	  -exit scripts/check_floorplan.tcl 2>&1 | tee $(BACK)/logs/check_floorplan_bad.log; \
+	  if [ $$? -eq 0 ]; then echo "check_floorplan passed a database with a turned macro"; exit 1; fi
+	grep -q "^FAIL macro orientation" $(BACK)/logs/check_floorplan_bad.log
+	@echo "check_floorplan failed on the turned macro, as it must"
+
+back-clean:
+	rm -rf $(BACK)/*.odb $(BACK)/inputs.md5 $(BACK)/chains.txt $(BACK)/feedpoints.toml $(BACK)/*.png \
+	  $(BACK)/logs $(BACK)/reports $(BACK)/bad

@@ -1,0 +1,131 @@
+# Global route
+
+source [file join [file dirname [info script]] common.tcl]
+read_stage 6_placed
+read_constraints
+set_routing
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Route on M2 to M7 and keep the router's own overflow table
+set log [captured {
+  global_route -congestion_report_file $back_dir/reports/7_congestion.rpt -allow_congestion -verbose
+}]
+set file [open $back_dir/reports/7_groute_overflow.rpt w]
+puts $file $log
+close $file
+
+# Count the routed nets that cross each data macro column, by layer
+# A net crosses a column where one of its guides on a horizontal layer spans the column's
+# middle. The eastern columns carry the fill and store buses and are judged first.
+set columns {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend columns [list [$box xMin] [$box xMax]]
+}
+set columns [lsort -integer -index 0 $columns]
+set horizontal {M2 M4 M6}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set crossed {}
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {$layer ni $horizontal} {
+      continue
+    }
+    set box [$guide getBox]
+    set index 0
+    foreach column $columns {
+      set middle [expr {([lindex $column 0] + [lindex $column 1]) / 2}]
+      if {[$box xMin] < $middle && [$box xMax] > $middle} {
+        dict set crossed "$index $layer" 1
+      }
+      incr index
+    }
+  }
+  foreach key [dict keys $crossed] {
+    dict incr crossings $key
+  }
+}
+
+# Print the crossings against the tracks of each cut
+set report [open $back_dir/reports/7_column_crossings.rpt w]
+set core [$block getCoreArea]
+set line [format "%-16s %-5s %7s %7s %6s" column layer nets tracks use]
+puts $line
+puts $report $line
+set index 0
+foreach column $columns {
+  lassign $column x0 x1
+  set macro_height 0
+  foreach inst [data_macros] {
+    set box [$inst getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0} {
+      set macro_height [$box getDY]
+    }
+  }
+  set total 0
+  foreach layer $horizontal {
+    set height [expr {[$core dy] - ($layer eq "M6" ? 0 : $macro_height)}]
+    set tracks [expr {$height / [layer_pitch $layer]}]
+    set nets [expr {[dict exists $crossings "$index $layer"] ? [dict get $crossings "$index $layer"] : 0}]
+    incr total $nets
+    set line [format "x %6.1f-%6.1f %-5s %7d %7d %5.0f%%" [expr {double($x0) / $dbu}] \
+      [expr {double($x1) / $dbu}] $layer $nets $tracks [expr {100.0 * $nets / max($tracks, 1)}]]
+    puts $line
+    puts $report $line
+  }
+  set line [format "x %6.1f-%6.1f %-5s %7d" [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] all $total]
+  puts $line
+  puts $report $line
+  incr index
+}
+close $report
+
+# Report timing on the routed parasitics estimate
+estimate_parasitics -global_routing
+report_setup 7_groute
+
+# Save the placement and congestion pictures, and the congestion map by region
+# The stage runs on a virtual display for this.
+set die [$block getDieArea]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area $area -width 2400 $back_dir/placed.png
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing rebuild
+save_image -area $area -width 2400 $back_dir/congestion.png
+gui::dump_heatmap Routing $back_dir/reports/7_congestion.csv
+
+# Print the worst congestion over each data macro column
+set map [open $back_dir/reports/7_congestion.csv]
+gets $map
+set worst {}
+while {[gets $map line] >= 0} {
+  lassign [split $line ,] x0 y0 x1 y1 value
+  set index 0
+  foreach column $columns {
+    if {$x0 * $dbu < [lindex $column 1] && $x1 * $dbu > [lindex $column 0]} {
+      dict set worst $index [expr {max($value, [expr {[dict exists $worst $index] ? [dict get $worst $index] : 0}])}]
+    }
+    incr index
+  }
+}
+close $map
+set index 0
+foreach column $columns {
+  puts [format "column x %6.1f-%6.1f: worst routing congestion %.0f%%" \
+    [expr {double([lindex $column 0]) / $dbu}] [expr {double([lindex $column 1]) / $dbu}] [dict get $worst $index]]
+  incr index
+}
+
+write_stage 7_groute

@@ -1,0 +1,48 @@
+# Placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+if {$::env(PLACE_STEP) eq "global"} {
+  read_stage 4_scan
+  read_constraints
+  set_routing
+
+  # Place globally, driven by routability and, where asked, by timing
+  # Timing-driven placement repairs the whole netlist virtually at each reweighting, which
+  # takes about 20 minutes here against 3 without it.
+  set drivers [list -routability_driven]
+  if {$::env(PLACE_TIMING_DRIVEN)} {
+    lappend drivers -timing_driven
+  }
+  global_placement {*}$drivers -density $::env(PLACE_DENSITY)
+
+  # Stitch the chains along the placement
+  source [file join [file dirname [info script]] scan_stitch.tcl]
+
+  check_constraints
+  write_stage 5_gplace
+} else {
+  read_stage 5_gplace
+  read_constraints
+  set_routing
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+  estimate_parasitics -placement
+
+  # Buffer the ports and repair slew, capacitance and fanout
+  # Without a fanout limit repair_design strings the 12,000 scan enable pins on one chain of
+  # buffers, 3 ns long. A limit of 40 makes it build a tree.
+  buffer_ports -inputs -outputs
+  set_max_fanout 40 [current_design]
+  repair_design
+
+  # Legalize
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  check_macros
+
+  estimate_parasitics -placement
+  check_constraints
+  report_setup 6_placed
+  write_stage 6_placed
+}

@@ -1,0 +1,187 @@
+# Scan chain stitching by placement
+
+set block [ord::get_db_block]
+set chain_limit 1200
+set core_chains 15
+
+# Sort the scan flops by clock domain
+foreach clock {core_clk apb_clk} {
+  foreach register [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set domain [$inst getName] $clock
+    }
+  }
+}
+set core_flops {}
+set apb_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![dict exists $domain [$inst getName]]} {
+    error "scan: [$inst getName] is clocked by neither core_clk nor apb_clk"
+  }
+  if {[dict get $domain [$inst getName]] eq "core_clk"} {
+    lappend core_flops $inst
+  } else {
+    lappend apb_flops $inst
+  }
+}
+puts "scan flops: [llength $core_flops] core_clk, [llength $apb_flops] apb_clk"
+
+# Split the core_clk flops into slices of equal count from west to east
+proc center_x {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set length [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]
+if {$length > $chain_limit || [llength $apb_flops] > $chain_limit} {
+  error "scan: a chain would hold more than $chain_limit flops"
+}
+set by_x [lsort -integer -index 0 [lmap inst $core_flops {list [center_x $inst] $inst}]]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend chains [lmap pair [lrange $by_x [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {lindex $pair 1}]
+}
+lappend chains $apb_flops
+
+# Order each chain row by row from south to north, turning at the end of every row
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set ordered {}
+foreach flops $chains {
+  set keys {}
+  foreach inst $flops {
+    set row [expr {[[$inst getBBox] yMin] / $row_height}]
+    set x [center_x $inst]
+    lappend keys [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  lappend ordered [lmap key [lsort -integer -index 0 [lsort -integer -index 1 $keys]] {lindex $key 2}]
+}
+
+# A flop that samples another clock domain or a reset port must not end a chain
+# Walk the logic cone behind D back to flops, macros and ports.
+proc samples_crossing {inst clock} {
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match *_rst_n [$bterm getName]]} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[dict exists $::domain [$driver getName]]} {
+        if {[dict get $::domain [$driver getName]] ne $clock} {
+          return 1
+        }
+      } elseif {![[$driver getMaster] isBlock]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal]} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Choose a chain end that drives no port and samples no crossing
+proc may_end_chain {inst clock} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  return [expr {![samples_crossing $inst $clock]}]
+}
+
+# Remove a net that drives nothing, with the buffers and ties that fed it
+proc remove_dangling {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    if {![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+      return
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dangling $input
+  }
+}
+
+# Stitch scan_in through SI and QN to scan_out
+# SDFH has only QN, so the data inverts at every flop of a chain.
+set file [open $back_dir/chains.txt w]
+puts $file "# chain clock scan_in scan_out flops, then the flops from scan_in to scan_out"
+set chain 0
+foreach flops $ordered {
+  set clock [expr {$chain < $core_chains ? "core_clk" : "apb_clk"}]
+  set last [expr {[llength $flops] - 1}]
+  while {$last >= 0 && ![may_end_chain [lindex $flops $last] $clock]} {
+    incr last -1
+  }
+  if {$last < 0} {
+    error "scan: chain $chain has no flop that may end it"
+  }
+  set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  set position 0
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain${chain}_$position"]
+      [$inst findITerm QN] connect $net
+    }
+    incr position
+  }
+
+  # Drive scan_out from the chain end in place of its tie
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  remove_dangling $tie_net
+
+  puts $file "chain $chain $clock scan_in\[$chain\] scan_out\[$chain\] [llength $flops]"
+  foreach inst $flops {
+    puts $file [$inst getName]
+  }
+  puts [format "chain %2d  %-8s %4d flops" $chain $clock [llength $flops]]
+  incr chain
+}
+close $file
