@@ -21,34 +21,37 @@ test or run that covers it.
      - serious
      - A store's beats enter the outbound queue at edge 2 of its own slot, and the queue sends
        every L2 request in slot order.
-     - Bench run test=ordering: store, release, store with the first acknowledgment delayed, and
-       load miss to X followed by a store to X, with the L2 model checking the order.
+     - Bench run test=ordering: store, release, store with the first acknowledgment held, for three
+       scope patterns. Bench run test=loads: a store behind a load miss to the same line with fills
+       withheld. Bench run test=cases (``release_orders_stores.case``). The reference model checks
+       every L2 request.
    * - R2
      - A load waiting at the queue head for a same-line store matched a younger store's entry,
        which could only retire through a slot behind the load. The cache deadlocked.
      - serious
      - Each request records at accept which store-buffer entries are live and waits only for
        those (rule 1).
-     - Bench run test=ordering: load X held one slot by a fill beat while a store to X is
-       accepted, and store X, load X, store X with request credits withheld for 20 cycles.
-       Pipeline model.
+     - Bench run test=loads: a load of X held one slot by a fill beat while a store to X is
+       accepted, and store X, load X, store X with request credits withheld for 20 cycles. Pipeline
+       model and bench run test=cases (``younger_store_entry.case``).
    * - R3
      - A ninth miss, or a ninth load to a line being filled, found no free miss register and no
        stall.
      - serious
-     - A load issues only if a miss register is free after counting the loads in the tag-read and
-       hit stages (rule 2).
-     - Bench run test=loads: 9 and 16 misses to distinct lines and to one line with fills
-       withheld. Pipeline model.
+     - A load issues only if a miss register is free after counting the loads with a non-empty
+       mask in the tag stage (rule 2).
+     - Bench run test=loads: 9 and 16 misses to distinct lines and to one line with fills withheld.
+       Pipeline model and bench run test=cases (``staged_load_count.case``).
    * - R4
      - A release could pass a store that was still waiting for credits and not yet counted, and
        the 10-bit counters could wrap.
      - serious
      - A store is counted before it can wait for credits (now when it leaves the queue head, see
-       R32). ``lsu_req_ready`` is low while the agent counter is within the queue's depth of its
-       maximum. A store with an empty mask sends nothing and is not counted.
-     - Bench run test=ordering: release right behind a store with request credits at zero. Bench
-       run test=stores: 1,030 stores with acknowledgments withheld. Message model.
+       R32). ``lsu_req_ready`` is low while the agent counter is 1,019 or more. A store with an
+       empty mask is dropped at accept and is not counted.
+     - Bench run test=ordering: a release right behind a store with request credits at zero, and
+       1,030 stores with acknowledgments withheld. Bench run test=stores: stores with an empty mask
+       hold no release. Message model.
    * - R5
      - A registered ``vrf_rsp_ready`` cannot drive a valid/ready output correctly. With one skid
        entry, the slot in the data stage lost its macro output during a stall, since the kit's
@@ -57,9 +60,10 @@ test or run that covers it.
      - The raw ready enables the return and skid registers, and only the stall is registered. A
        stalled slot repeats its macro reads and changes state only at the edge at which it
        advances. The project writes its own models of both macros.
-     - Bench run test=stalls: ready dropped for 1 and 100 cycles at random, and stalls aligned
-       with each stage of a miss, a hit and an acquire, checked for lost, repeated or reordered
-       lines. Bench run test=workload with random ready drops.
+     - Bench run test=backpressure: ``vrf_rsp_ready`` low at random, 100-cycle drops in a hit
+       stream, and stalls of 1 and 3 cycles aligned with each stage of a hit, a miss and an acquire,
+       with the reference model checking every line. Bench run test=workload with random ready
+       drops.
    * - R6
      - A core reset alone left the L2 holding credits, fills and acknowledgments for a block that
        had forgotten them. Request credits were lost, fill credits doubled, and stale fills and
@@ -68,24 +72,28 @@ test or run that covers it.
      - Output ``l2_link_up`` and the L2 link contract. While the link is down the L2 sends
        nothing, drops this unit's fills and acknowledgments and zeroes its credits, and the block
        ignores inbound traffic. Extended by R36.
-     - Bench run test=resets: core reset alone in mid-traffic with the L2 model following the
-       contract, then a full-line store and a miss that complete.
+     - Bench run test=resets: core reset alone in mid-traffic with junk on the inbound link while it
+       is down and the L2 model following the contract, then a full-line store and a miss that
+       complete. Bench run test=cases (``reset_old_ack.case``).
    * - R7
      - The APB and core toggle handshakes lost or invented a command when only one side was reset,
        and an APB read could hang during a core reset.
      - serious
-     - Each reset is synchronized into the other domain and clears both halves of every
-       handshake. An APB access to a core register during a core reset completes with
+     - The handshakes are four-phase, so a reset can only move them to idle. Each reset is
+       synchronized into the other domain and clears both halves of every handshake. An APB access to a core register during a core reset completes with
        ``apb_pslverr``. Each reset's minimum length covers the synchronizers of both domains.
-     - Bench run test=resets: each reset alone and both together at minimum length, in every
-       cycle of a command and of a status snapshot. Bench run test=apb.
+     - Bench run test=resets: each reset alone and both together at minimum length, and core
+       registers during a core reset. Bench run test=handshake: core, APB and both resets in every
+       core cycle of a ``STATUS`` snapshot and an ``INVALIDATE`` command, and in every third cycle
+       of a ``CLEAR_ERRORS`` command. Bench run test=apb.
    * - R8
      - A synchronous reset did not reach flops behind clock gates, so valid bits kept their
        power-up values.
      - serious
      - The synchronized reset is part of every clock gate's enable.
-     - Four-state simulation in which no control output is unknown after reset. Bench run on the
-       netlist from a random start state.
+     - Four-state run (``make fourstate``): no control output is unknown after any reset. Bench run
+       test=resets first runs unreset with junk on the inputs, then resets. A run on the netlist
+       from a random start state is not yet covered.
    * - R9
      - Victim choice took a way that an outstanding miss had claimed, so concurrent misses to one
        set kept only the last install.
@@ -93,21 +101,23 @@ test or run that covers it.
      - A way is pending while an installing miss register holds it and is left out of victim
        choice. With all four ways pending the miss is return-only (rule 6).
      - Bench run test=loads: four concurrent misses to one warm set, each line hit afterwards.
-       Pipeline model.
+       Pipeline model and bench run test=cases (``pending_way.case``).
    * - R10
      - Back-to-back fill beats needed the fill bus for one beat's return and the next beat's write
        at the same edge.
      - serious
      - Each tile has a 256-bit fill register loaded at the beat's edge 3, and the return register
        takes its sector from it.
-     - Bench run test=loads: a two-beat fill followed at once by another fill and by hits.
+     - Bench run test=loads: two-beat fills back to back, followed at once by hits.
    * - R11
      - A transient tag parity error installed the line in a second way, so two ways could later
        hit.
      - serious
-     - A parity error clears that way and makes it the victim. Parity is checked only on ways
-       with a valid sector.
-     - Bench run test=parity: the tag macro model flips one read bit, then one stored bit.
+     - A parity error clears that way's valid bits. The miss fetches into a way that still
+       matches with good parity, else the faulty way is the victim. Parity is checked only on
+       ways with a valid sector.
+     - Bench run test=parity: the tag macro model flips one read bit, then one stored bit. Pipeline
+       model. The case with the line in another way (``parity_other_way.case``) is not yet replayed.
    * - R12
      - About 1,190 fill and write-through wires cross the two eastern macro columns, where only
        M6 runs horizontally over the macros. A global route of a reduced netlist overflowed there
@@ -115,11 +125,11 @@ test or run that covers it.
        platform's 25% track reserve.
      - serious
      - The bands above and below the macro columns are kept free of cells and no M6 strap runs
-       over a macro column. The floorplan script prints the track budget for every cut, and the
-       first global route is judged at the eastern columns. The fallback turns the eastern tiles'
+       over a macro column. The global route stage prints the crossings against the tracks of
+       every cut, and the first global route is judged at the eastern columns. The fallback turns the eastern tiles'
        macros after a routing trial of one turned macro.
-     - Run record of the first global route: overflow and congestion at the eastern columns,
-       with the printed track budget.
+     - Flow run ``make groute``: the crossings against the tracks of every cut at the data macro
+       columns, and the overflow report.
    * - R13
      - Sign-off adds the specified macro power to the placeholder internal power of the kit's
        Liberty views, so IR was judged on about twice the specified macro power.
@@ -127,33 +137,36 @@ test or run that covers it.
      - The build writes run-time copies of both Liberty views with power removed and timing
        unchanged, and the sign-off configuration names them. The wrappers gate idle macro
        clocks.
-     - Sign-off power and IR checks. The README gives the macro power counted.
+     - The build writes the power-stripped copies (``make kit``). The sign-off power and IR checks
+       need the routed block and are not yet covered.
    * - R14
      - A return stall that repeated a slot's edge-2 updates could give one load two miss
        registers.
      - medium
      - Covered by R5, since state changes only at the advancing edge.
-     - As R5, with the stall at the hit stage of a miss.
+     - As R5. Bench run test=backpressure aligns stalls with each stage of a miss.
    * - R15
      - A fill setting valid and an acquire clearing valid could land on one edge.
      - medium
      - A fill sets valid at edge 2 of its last beat's slot (rule 12).
-     - Bench run test=ordering: an acquire in every slot from 3 before to 3 after each beat of a
-       two-beat fill.
+     - Bench run test=ordering: an acquire in each of 15 slots around both beats of a two-beat fill,
+       for agent and system scope and for a kernel-constant fill. Bench run test=cases
+       (``acquire_during_fill.case``).
    * - R16
      - The configuration synchronizers give default values for a few cycles after a core reset
        while the LSU port is open.
      - medium
      - ``lsu_req_ready`` stays low until they have refilled.
-     - Bench run test=resets: first access after a core reset with ``CTRL.NO_ALLOCATE`` set.
+     - Bench run test=resets: a load and a store waiting at the end of a core reset with
+       ``CTRL.NO_ALLOCATE`` set, taken at the first ready edge.
    * - R17
      - Outputs toggle in shift, and a ``scan_en`` held at 1 by the flow leaves gated registers
        untimed.
      - medium
      - The integration notes require the neighbors in test mode during shift and a core reset
        after it. The flow leaves ``scan_en`` free and sign-off holds it by case analysis.
-     - Scan shift simulation through every chain, with functional traffic and a core reset
-       before and after.
+     - Floorplan check (``make check-floorplan``) traces all 16 chains in the placed database. A
+       scan shift simulation is not yet covered.
    * - R18
      - A system-scope release did not wait for agent-scope stores.
      - not a fault
@@ -164,15 +177,18 @@ test or run that covers it.
      - With one store-buffer entry, one store every three cycles needs ``lsu_req_ready`` raised
        before a possible return stall is known.
      - minor
-     - Ready is raised early only when no return can stall the store at its write edge. The rate
-       is specified without contention.
-     - Bench run test=stores: cycles per full-line store at depth 1 and at depth 2.
+     - Ready is raised one edge early only when the entry will certainly retire at the next edge:
+       every touched sector fully masked, no stall at the write edge and the last beat going out.
+       The rate is specified without contention.
+     - Bench run test=workload: cycles per full-line store at depth 1 (figure
+       ``store_cycles_per_line``). Depth 2 is not yet covered, since the bench is built at depth 1.
    * - R20
      - The cell limit (96,000) is twice the 48,000 estimate.
      - not changed
      - The limit is a ceiling, because synthesis settings alone move the count by half. The
        estimate is tracked against every synthesis and the sizing parameter.
-     - Cell count of every synthesis in runs/ and the README.
+     - Cell count of every ``make synth``. The first synthesis of the final RTL is in the
+       specification, section Sizing parameter.
    * - R21
      - A regular sector fill into a kernel-constant line left regular data in a line that an
        agent acquire keeps.
@@ -180,8 +196,9 @@ test or run that covers it.
      - A regular install sets the line's class to 0, a kernel-constant miss sets it to 1 only
        when it allocates the line, and an agent acquire marks stale every fill that is not a
        kernel-constant fill.
-     - Bench run test=ordering: constant load allocates X, regular load fills another sector of
-       X, agent acquire, and a load of that sector misses.
+     - Bench run test=ordering: a constant load allocates X, a regular load fills another sector of
+       X, an agent acquire, and a load of that sector misses. Bench run test=loads repeats this in
+       every odd set. Pipeline model and bench run test=cases (``regular_fill_class.case``).
    * - R22
      - Two partial stores in flight shared one merge register per tile, so one store's update
        wrote the other's line.
@@ -194,8 +211,8 @@ test or run that covers it.
      - A return-only secondary miss could still allocate a way and evict a valid line.
      - minor
      - A return-only fill allocates no way (rule 5).
-     - Pipeline model. Bench run test=loads: two misses to one line, then hits on the set's other
-       lines.
+     - Pipeline model. Bench run test=loads: 9 and 16 misses to one line with fills withheld. A
+       check that the set's other lines still hit afterwards is not yet covered.
    * - R24
      - A release does not wait for outstanding load misses.
      - not changed
@@ -206,8 +223,8 @@ test or run that covers it.
      - The stated store rate needs enough request credits to cover the credit turnaround.
      - minor
      - The link contract grants at least 4 request credits.
-     - Bench run test=stores: the L2 model grants exactly 4 credits in the store-rate
-       measurement.
+     - Bench run test=workload: the L2 model grants exactly 4 credits in the store-rate measurement.
+       Bench run test=random (seed 1) grants between 4 and 15.
    * - R26
      - The throughput goal is exactly one hit a cycle, so a measuring window that includes
        pipeline fill and drain fails it.
@@ -222,48 +239,53 @@ test or run that covers it.
      - serious
      - The array is fixed so that every column has two feed rows. M7 carries most of the grid's
        metal and M6 straps stay outside the macro columns.
-     - Sign-off IR check with these feed points at the first routed run. The integration notes
-       give the array.
+     - The flow writes the feed points at the power grid stage (``make pdn``). The sign-off IR check
+       on the routed block is not yet covered.
    * - R28
      - Hold cells were missing from the area estimate. About 1,300 macro inputs and the scan
        shift paths need about 5,000 to 6,500 delay cells.
      - minor
      - The area budget carries about 700 um2 of layout cells beyond the synthesized count.
-     - Cell counts by stage in runs/.
+     - Cell counts after hold repair in layout. The flow stops at global route, so this is not yet
+       covered.
    * - R29
      - A period of exactly 1000/0.85 ps (1176.47 ps) fails the specified 1.1764 ns.
      - minor
      - The constraints use 1176.4 ps.
-     - Sign-off constraint check.
+     - Sign-off run ``signoff run --early`` on the placed database, which checks the constraints.
    * - R30
      - Mirrored left to right, each macro had its read-data pins at the LSU end and its
        write-data pins at the VRF end.
      - minor
      - The west macro of each tile is placed R180 and the east one MX, so read data leaves near
        the VRF edge.
-     - Floorplan check script in CI, which holds the orientations.
+     - Floorplan check (``make check-floorplan``), which holds the orientations and must fail on a
+       turned macro (``make check-floorplan-bad``).
    * - R31
      - The fill path to the far tile is 350 to 430 um long, not 300 um, about 650 ps.
      - minor
      - Budget corrected. About 480 ps of slack remain.
-     - Placed slow-corner timing of the fill path to tile 0 in runs/.
+     - Slow-corner setup reports of ``make place`` and ``make groute``, which list the worst paths
+       only. A report of the fill path to tile 0 itself is not yet covered.
    * - R32
      - Stores were counted at accept. A store accepted behind a release waiting at the queue head
        raised the agent counter, but it could only issue after the release, which waited for the
        counter to reach zero. The cache deadlocked.
      - serious
-     - A store is counted when it leaves the queue head for its slot, so a release at the head
-       sees exactly the older stores (rule 10).
-     - Bench run test=ordering: store, release, store with the first acknowledgment delayed, the
-       second store accepted while the release waits. Message model and pipeline model.
+     - A store is counted at the edge after it leaves the queue head for its slot, and the release
+       grant is withheld while that count is on its way in, so a release at the head sees exactly
+       the older stores (rule 10).
+     - Bench run test=ordering: store, release, store with the first acknowledgment 30 cycles late,
+       the second store accepted while the release waits. Message model and bench run test=cases
+       (``release_behind_release.case``).
    * - R33
      - A partial store across a valid and an invalid sector of a hit line skipped its whole
        update because one touched sector was invalid, and the valid sector kept stale data.
      - serious
      - A store-update slot writes every merged sector that is still valid in the matching way,
        sector by sector (rule 4).
-     - Bench run test=stores: partial store across a valid and an invalid sector, then loads of
-       both sectors.
+     - Bench run test=stores: partial store across a valid and an invalid sector, then loads of both
+       sectors. Pipeline model and bench run test=cases (``update_per_sector.case``).
    * - R34
      - A system-scope release waited only for system-scope stores, so it could pass earlier
        agent-scope stores not yet acknowledged. A reader in the same agent that synchronizes at
@@ -271,16 +293,17 @@ test or run that covers it.
      - serious
      - Both scopes wait for the agent counter, which counts every store. The system counter
        serves the status register and the acknowledgment check.
-     - Bench run test=ordering: agent store, system release, system store, with the L2 model
-       checking that the system store follows the agent store's acknowledgment. Message model.
+     - Bench run test=ordering: agent store, system release, system store with the first
+       acknowledgment held, checking that the system store waits. Message model and bench run
+       test=cases (``system_release_agent_store.case``).
    * - R35
      - A load with an empty mask that missed asked the L2 for no sector, got no fill beat, never
        returned and held its miss register forever.
      - serious
      - A load with an empty mask is a hit whatever the tag state. It returns its ID with
        undefined data and uses no miss register, way or L2 request.
-     - Bench run test=loads: loads with an empty mask to absent lines, more than eight in a row,
-       each returned without an L2 request.
+     - Bench run test=loads: eight loads with an empty mask, to an absent line and to a present one,
+       each returned without an L2 read.
    * - R36
      - L2 responses and fill credits from before a core reset survived it. A late fill landed on
        a miss register reused by a new load, and the L2 held more fill credits than the fill
@@ -289,14 +312,15 @@ test or run that covers it.
      - Link contract. While the link is down the L2 zeroes the fill credits that it holds, and it
        discards every response to a request received before the link fell, even one produced
        after the link rises.
-     - Bench run test=resets: core reset alone with fills and acknowledgments outstanding, the L2
-       model following the contract, then exactly 4 fill credits returned and misses to the same
-       lines completed.
+     - Bench run test=resets: core resets in mid-traffic with fills and acknowledgments outstanding,
+       the L2 model checking that exactly 4 fill credits come back one a cycle, then misses that
+       complete. Bench run test=cases (``reset_old_ack.case``).
    * - R37
      - ``lsu_req_ready`` was forced low from the first stage of the core reset synchronizer, which
        may be metastable.
      - serious
      - Reset synchronizers have three stages. The first drives only the second,
        ``lsu_req_ready`` is forced low from the second and the logic is reset from the third.
-     - Bench run test=resets: a request offered in every cycle around the assertion of a core
-       reset and in the first cycle after it ends. Sign-off clock-domain crossing check.
+     - Bench run test=resets: core resets at random points of traffic, and requests waiting at the
+       end of a core reset. A request offered in every cycle around the assertion of a core reset is
+       not yet covered, and so is the sign-off clock-domain crossing check.

@@ -17,7 +17,7 @@ Parameters
 =======================  =======  =====================================================
 Parameter                Default  Meaning
 =======================  =======  =====================================================
-``STORE_BUFFER_DEPTH``   2        Store-buffer entries, 1 to 3. Moves area and the store rate.
+``STORE_BUFFER_DEPTH``   1        Store-buffer entries, 1 to 3. Moves area and the store rate.
 =======================  =======  =====================================================
 
 Ports
@@ -164,9 +164,9 @@ place, sector by sector. A sector that is not valid stays invalid. A store never
 A store to a line that an outstanding miss is fetching stops that fill from installing, and the
 miss still returns its data to its load.
 
-With ``STORE_BUFFER_DEPTH`` of 2 or more the block accepts back-to-back full-line stores at one
-every two cycles, the rate of the L2 link, when the L2 grants at least 4 request credits. With one
-entry the rate falls to one store every three cycles.
+With ``STORE_BUFFER_DEPTH`` of 1 the block accepts back-to-back full-line stores at one every three
+cycles. With 2 or more it accepts one every two cycles, the rate of the L2 link, when the L2 returns
+each request credit in the cycle after its beat.
 
 L2 requests leave in the order in which their requests entered the pipeline. Requests enter the
 pipeline in the order that they were accepted, so L2 requests follow the LSU's order.
@@ -217,7 +217,7 @@ Five or more misses to one set                              All return. At most 
 Ninth miss while eight miss registers are busy              Waits at the queue head until a register is free.
 Fill beat, store update and queue head in one cycle         Fill beat first, then store update, then the queue head. Ready may fall, nothing is lost.
 Acquire and a fill's last beat in one cycle                 The slot order decides. A fill whose last beat entered before the acquire installs and is then cleared.
-Tag parity error on a way                                   The lookup misses, the way's sectors become invalid and the way is the victim. The first error's set and way and a count are logged.
+Tag parity error on a way                                   The lookup misses and the way's sectors become invalid. The miss fetches into a way that still holds the line with good parity, else the faulty way is the victim. The first error's set and lowest faulty way and a count are logged.
 ==========================================================  =====================================
 
 L2 link contract
@@ -228,7 +228,9 @@ block's reset to the link. ``l2_link_up`` is low while the core domain is in res
 cycles after it leaves reset.
 
 * The L2 returns request credits as pulses on ``l2_req_credit``. Every request beat, read or write,
-  takes one. After reset the block holds none. The L2 grants at least 4 and at most 15.
+  takes one. After reset the block holds none. The L2 grants at least 4 and at most 15. A store is
+  sent only once the block holds a credit for each of its beats, so at least 2 are needed for
+  progress.
 * The block returns fill credits as pulses on ``l2_fill_credit``. When the link rises it returns its
   4 credits one a cycle, and later one for each fill beat that leaves its fill buffer. The L2 sends
   a fill beat only against a credit.
@@ -250,14 +252,15 @@ Registers are 32 bits wide, addressed on ``apb_paddr``. An access to any other a
 with ``apb_pslverr``. APB-domain registers complete in the access cycle. A core-domain register is
 read by a snapshot that crosses to the core and back, so its read has wait states. A read or a
 command write that needs the core while the core domain is in reset completes with
-``apb_pslverr`` and has no effect.
+``apb_pslverr`` and has no effect. A write to a read-only register completes without error and has
+no effect.
 
 ========  =================  ======  =======  ===========================================================
 Address   Name               Domain  Access   Fields
 ========  =================  ======  =======  ===========================================================
 0x000     ``ID``             APB     RO       [31:0] 0x4C31_4401.
 0x004     ``CTRL``           APB     RW       [0] ``NO_ALLOCATE``: load misses return data without installing. Reset 0.
-0x008     ``COMMAND``        core    RW       Write [0] ``INVALIDATE`` (as a system-scope acquire, in its own slot), [1] ``CLEAR_ERRORS`` (clears ``ACK_ERROR`` and ``PARITY_LOG``). The write completes once the core has carried it out. Read returns 0.
+0x008     ``COMMAND``        core    RW       Write [0] ``INVALIDATE`` (as a system-scope acquire, in its own slot), [1] ``CLEAR_ERRORS`` (clears ``ACK_ERROR`` and ``PARITY_LOG``). The write completes once the core has carried it out. Read returns 0 without error, also during a core reset.
 0x010     ``STATUS``         core    RO       [0] ``LINK_UP``, [1] ``ACK_ERROR``, [2] ``PARITY_ERROR`` (a parity error is logged), [21:12] agent counter, [31:22] system counter.
 0x014     ``PARITY_LOG``     core    RO       [5:0] set and [7:6] way of the first error since clear, [15:8] error count, saturating at 255.
 0x018     ``LOAD_HITS``      core    RO       [31:0] load hits since reset, wrapping.
@@ -278,8 +281,8 @@ logic is reset from the third, so no request is accepted into logic that is ente
 ======================  =========================================================================
 Event                   Effect
 ======================  =========================================================================
-``core_rst_n`` low      The cache, queues, store buffer, miss registers, counters and L2 link state clear. Lines are invalid afterwards. ``lsu_req_ready``, ``vrf_rsp_valid``, ``l2_req_valid``, ``l2_fill_credit`` and ``l2_link_up`` are low. ``CTRL`` keeps its value. A core-register access in flight completes with ``apb_pslverr``.
-``apb_rst_n`` low       ``CTRL`` returns to 0 and the core sees 0 within 3 cycles. Cache contents and core traffic are not touched. A command or snapshot in flight is dropped on both sides. ``apb_pready`` is low and ``apb_pslverr`` is low.
+``core_rst_n`` low      The cache, queues, store buffer, miss registers, counters and L2 link state clear. Lines are invalid afterwards. ``lsu_req_ready``, ``vrf_rsp_valid``, ``l2_req_valid``, ``l2_fill_credit`` and ``l2_link_up`` are low. ``CTRL`` keeps its value. A core-register access in flight completes with ``apb_pslverr``, unless its acknowledge reached the APB side first.
+``apb_rst_n`` low       ``CTRL`` returns to 0 and the core sees 0 within 3 core cycles of the synchronized APB reset. Cache contents and core traffic are not touched. A command or snapshot in flight is dropped on both sides. ``apb_pready`` is low and ``apb_pslverr`` is low. An access whose setup phase falls in the reset completes once the logic leaves reset.
 Both low                Both of the above.
 ======================  =========================================================================
 

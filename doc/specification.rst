@@ -108,9 +108,18 @@ Pipeline
 
 One slot enters the pipeline per cycle. The arbiter in the request stage picks, in fixed priority,
 a fill beat, a store update (the write half of a read-modify-write), an ``INVALIDATE`` command and
-then the request at the head of the queue. Fill beats are bounded by the 8 miss registers and store
-updates by the store-buffer depth, so the queue head cannot be starved. Edges are counted from the
-edge at which the request is accepted.
+then the request at the head of the queue. A fill beat is chosen only when every beat of its fill is
+in the fill FIFO, so the beats of one fill take consecutive slots. A store update is requested at
+edge 5 of its store's slot, once the merge is done. The ``INVALIDATE`` command is taken at the edge
+that issues its slot, and the APB write completes after that. Fill beats are bounded by the 8 miss
+registers and store updates by the store-buffer depth, so the queue head cannot be starved. Edges
+are counted from the edge at which the request is accepted.
+
+The request queue holds 2 entries of control and address. Reserved operations and stores with an
+empty mask are dropped at accept and never enter it. ``lsu_req_ready`` is high when the queue and
+one store-buffer entry can each take a request, whatever its operation. It is a register, ANDed only
+with the second stage of the core reset synchronizer. The entry for the next store is chosen one
+cycle ahead, together with ready.
 
 =====  ===========  ==========================================================================
 Edge   Stage        Work
@@ -118,13 +127,14 @@ Edge   Stage        Work
 0      Accept       Control and address enter the request queue. A store's data and mask
                     enter a free store-buffer entry in every tile.
 1      Tag read     The chosen slot leaves the queue head and the tag macros sample its set.
-                    A store is counted by the scope unit at this edge.
 2      Hit          Parity, tag compare, sector valid, way encode and victim choice finish in
                     the cycle ending here. Valid, class and pseudo-LRU flops and the flash
-                    clear update at this edge. A miss's read or a store's first beat enters
-                    the outbound queue.
+                    clear update at this edge. A store is counted by the scope unit. A miss's
+                    read enters the outbound queue, and a store's first beat is sent if the
+                    queue is empty and the credits for all its beats are held.
 3      Data         The eight data macros sample {set, way}, and each tile reads or writes on
-                    its own. A fill beat's sectors enter the tiles' fill registers.
+                    its own. A fill beat's sectors enter the tiles' fill registers. A miss's
+                    read is sent at this edge at the earliest.
 4      Return       Each tile's return register captures its sector from its macro or from its
                     fill register, and ``vrf_rsp_valid`` rises.
 =====  ===========  ==========================================================================
@@ -137,31 +147,41 @@ that would otherwise carry a hit.
 
 ``lsu_req_ready``, ``vrf_rsp_valid``, ``l2_req_valid`` and ``l2_link_up`` come from registers,
 and no input port reaches an output port through logic alone. The raw ``vrf_rsp_ready`` enables
-each tile's return register and its skid entry. When a skid entry fills, a stall register is set,
-so the stall has a whole cycle to reach every stage. A stalled slot repeats its macro reads at
-every stalled edge, so its data is still on the macro outputs when the stall ends. It changes
-valid, class, pseudo-LRU and miss state only at the edge at which it advances.
+each tile's return register and its skid entry. The stall register is the skid entry's valid bit,
+so the stall has a whole cycle to reach every stage. While it is set, the arbiter and the tag, data
+and return stages hold their slots. At every stalled edge the tag macros read the held set again
+and the data macros repeat the held reads, so the data is still on the macro outputs when the stall
+ends, and no macro is written. A stalled slot changes valid, class, pseudo-LRU and miss state only
+at the edge at which it advances. The merge stage, the L2 link, the fill FIFO, the counters and the
+accept of new requests keep running during a stall.
 
 Hits and misses
 ~~~~~~~~~~~~~~~
 
-A load hits when a way of its set holds its tag with good parity and every sector that its byte
-mask touches is valid. A load with an empty mask is a hit whatever the tag state. It returns its
-ID with undefined data, counts as a hit and uses no miss register, way or L2 request. Parity is
-checked only on ways with a valid sector.
+A load hits when a way of its set holds its tag with good parity, every sector that its byte mask
+touches is valid, and no way of the set shows a parity error. A load with an empty mask is a hit
+whatever the tag state. It returns its ID with undefined data, counts as a hit, checks no parity,
+leaves the pseudo-LRU bits unchanged and uses no miss register, way or L2 request.
 
 Any other load is a miss. It takes a miss register and asks the L2 for every sector it touches, and
-its whole return comes from the fill. A load whose tag matches but misses a sector fetches into that
-way. On a tag miss the load chooses a victim way, writes the new tag and class, and clears that
-way's valid bits at edge 2. The victim is the lowest-numbered way with no valid sector, or else the
-way that the pseudo-LRU tree points to. Ways held by an installing miss register are left out of
-both choices (rule 6 below). The tree is followed from its root, and at each node a branch with no
-eligible way is passed over for the other. A load hit and an allocation set the set's tree bits to
-point away from the way used. Stores leave them unchanged.
+its whole return comes from the fill. A load whose tag matches a way with good parity but misses a
+sector fetches into that way, with no victim choice and no tag write. On a tag miss the load
+chooses a victim way, writes the new tag and class, and clears that way's valid bits at edge 2. The
+victim is, in this order, a way with a parity error in this lookup, the lowest-numbered way with no
+valid sector, or the way that the pseudo-LRU tree points to. Pending ways are left out of all three
+choices (rule 6 below). The tree is followed from its root, and at each node a branch with no
+eligible way is passed over for the other. A load hit and a miss that takes a way set the set's
+tree bits to point away from the way used. Stores, return-only misses and loads with an empty mask
+leave them unchanged.
 
-A parity error on a way with a valid sector counts as a miss, clears that way's valid bits at
-edge 2 and makes it the victim, so a line can never live in two ways. The first error's set and
-way and a saturating count are logged in ``PARITY_LOG``.
+Parity is checked only on ways with a valid sector. Any parity error makes a load miss. If another
+way still matches with good parity, the miss fetches into that way, and otherwise the faulty way
+is the first choice of victim. A store or a store update still writes the matching way with good
+parity. Every faulty way has its valid bits cleared at edge 2, so a line can never live in two
+ways. ``PARITY_LOG`` counts once per lookup with an error, saturating at 255, and keeps the set and
+the lowest-numbered faulty way of the first error since it was last cleared. ``CLEAR_ERRORS``
+clears the whole log, set and way included. ``LOAD_HITS``, ``LOAD_MISSES`` and the parity log are
+updated as the slot leaves the data stage, so a stalled slot counts once.
 
 A miss that finds allocation off (``CTRL.NO_ALLOCATE``), another miss register already fetching
 its line, or every way of its set pending, becomes return-only. Its fill returns the data and
@@ -171,11 +191,14 @@ Fills
 ~~~~~
 
 The L2 answers a read with one beat per 64 B half that holds an asked sector, half 0 first. The
-beats enter the fill FIFO and then the pipeline in consecutive slots. At a beat's edge 3 each tile
-that the beat serves loads its sector into its fill register and, if the fill installs, writes it
-into its macros. The return register later takes the sector from the fill register, so the fill bus
-is free for the next beat. Valid bits are set at edge 2 of the last beat's slot, and the return
-rises after the last beat. The fill FIFO returns a fill credit for every beat that leaves it.
+beats wait in the fill FIFO until the whole fill is there and then enter the pipeline in
+consecutive slots. Every beat looks the tag up again, and the fill installs only if its way still
+holds its tag with good parity (rule 7). At a beat's edge 3 each tile that the beat serves loads its
+sector into its fill register and, if the fill installs, writes it into its macros. The return
+register later takes the sector from the fill register, so the fill bus is free for the next beat.
+Valid bits are set and the miss register is freed at edge 2 of the last beat's slot. The load's
+return information travels on with the slot, and the return rises after the last beat. The fill
+FIFO returns a fill credit for every beat that leaves it.
 
 Stores
 ------
@@ -190,19 +213,26 @@ A hit sector that the mask covers completely is written at edge 3 of the same sl
 covered in part is read at edge 3 and merged in its tile into the entry's own sector data, and a
 later store-update slot writes it (rule 4 below). The entry keeps its original mask for the beats.
 Store misses do not allocate. The entry retires when its beats are sent and its cache update is
-done. A store with an empty mask sends nothing, is not counted and retires at once.
+done. A store with an empty mask is dropped at accept, like a reserved operation. It takes no entry,
+sends nothing and is not counted.
 
 The store rate follows from how long a full-line store holds its entry. Without contention its
 first beat is loaded into the link's output register at edge 2 and its second at edge 3, and its
 full sectors are written at edge 3, so the entry is last read at edge 3.
 
 * With one entry, the next store can be accepted at edge 3 at the earliest, so back-to-back
-  full-line stores run at one every three cycles. ``lsu_req_ready`` is registered, so it is raised
-  one cycle early, and only when no return stall can hold the store at its write edge.
+  full-line stores run at one every three cycles. ``lsu_req_ready`` is registered, so it must be
+  raised one edge early (see *Design review of the L1 data cache*, R19). It is raised early only
+  when the entry will certainly retire at the next edge: every sector that the store touches is
+  fully masked, no stall holds the write edge, and the last beat is going out. A partial store or a
+  stall therefore costs cycles.
 * With two or more entries, a store can be accepted while the previous one drains, and the link
   becomes the limit. It carries one beat per cycle and a full-line store needs two, so stores run
-  at one every two cycles. This needs at least 4 request credits from the L2 to cover the credit
-  turnaround, which the link contract grants.
+  at one every two cycles when the L2 returns each request credit in the cycle after its beat. At
+  least 4 request credits cover that turnaround, and the link contract grants them.
+
+The block is built with one entry (see `Sizing parameter`_), so as built it takes back-to-back
+full-line stores at one every three cycles.
 
 Ordering rules, stalls and bypasses
 -----------------------------------
@@ -210,12 +240,15 @@ Ordering rules, stalls and bypasses
 The pipeline has exactly the following stalls and bypasses. A new one goes into this list and
 into the pipeline model (see `Protocol models`_).
 
-1. At accept, a request records which store-buffer entries are live. At the head of the queue it
-   waits while one of the recorded entries holds its line, and an entry leaves the record when it
-   retires. Younger stores never hold a request back. The L2 keeps the order of requests to one
-   line, so a later read there sees the store.
-2. A load issues from the queue head only if a miss register is still free after counting the
-   loads in the tag-read and hit stages.
+1. At accept, a load or a store with a non-empty mask records which store-buffer entries are
+   live. At the head of the queue it waits while one of the recorded entries holds its line, and an
+   entry leaves the record when it retires. Acquires and releases record nothing, and younger
+   stores never hold a request back. The L2 keeps the order of requests to one line, so a later
+   read there sees the store.
+2. A load with a non-empty mask issues from the queue head only if a miss register is still free
+   after counting the loads with a non-empty mask in the tag stage (between edges 1 and 2). Loads
+   past edge 2 already hold their miss register. A load with an empty mask needs none and skips
+   the check.
 3. The tag pipeline keeps the last tag write (set, way and tag). A lookup of that set in the next
    cycle uses the kept tag in place of the macro word.
 4. A store-update slot looks the tag up again. It writes every merged sector that is still valid
@@ -223,10 +256,12 @@ into the pipeline model (see `Protocol models`_).
    sector that has been invalidated, or a way that no longer holds the line, is not written.
 5. A load miss to a line that another miss register is fetching takes its own miss register as a
    return-only fill. It does not wait and allocates no way.
-6. A way is pending while an installing miss register holds it. Victim choice leaves pending ways
-   out, and when all four ways of the set are pending the miss is return-only.
+6. A way is pending while a miss register that is not return-only holds it, stale or not, until
+   the register is freed at edge 2 of its last fill beat. Victim choice leaves pending ways out, and
+   when all four ways of the set are pending the miss is return-only.
 7. A fill installs (writes the data macros and sets valid) only if its miss register is neither
-   return-only nor stale and its way still holds its tag. Otherwise it only returns data.
+   return-only nor stale and its way still holds its tag with good parity, checked on every beat.
+   Otherwise it only returns data.
 8. A store whose line matches an outstanding miss register marks that register stale at the
    store's edge 2.
 9. An acquire takes one slot. At its edge 2 an agent-scope acquire clears the valid bits of every
@@ -235,12 +270,13 @@ into the pipeline model (see `Protocol models`_).
    sets its line's class to 1 when it allocates the line, and a regular fill sets it to 0 when it
    installs, so a class-1 line holds only kernel-constant data. A lookup in any later slot misses
    on the cleared lines.
-10. A store is counted when it leaves the head of the request queue for its slot. The agent
-    counter counts every store counted and not yet acknowledged, and the system counter counts
-    the system-scope ones among them. A release of either scope waits at the queue head, holding
-    every later request, until the agent counter is zero. Because a store is counted only when it
-    leaves the head, a release at the head sees exactly the stores ahead of it, including any that
-    still wait for credits, and none behind it. Both scopes wait for every store because a reader
+10. A store is counted at the edge after it leaves the head of the request queue for its slot, and
+    the release grant is withheld while such a count is on its way in. The agent counter counts
+    every store counted and not yet acknowledged, and the system counter counts the system-scope
+    ones among them. A release of either scope waits at the queue head, holding every later
+    request, until the agent counter is zero. Because a store is counted only once it leaves the
+    head, a release at the head sees exactly the stores ahead of it, including any that still wait
+    for credits, and none behind it. Both scopes wait for every store because a reader
     in the same agent can synchronize at system scope, so a system-scope release must also order
     the earlier agent-scope stores. Every system-scope store is also in the agent counter, so the
     system counter is zero whenever the agent counter is. The system counter feeds ``STATUS`` and
@@ -248,20 +284,28 @@ into the pipeline model (see `Protocol models`_).
     waits for their data before it sends the release.
 11. An acknowledgment carries its store's scope. It decrements the agent counter and, for system
     scope, the system counter. The acknowledgment register, the counter update, the zero detect and
-    the grant register form a loop of one cycle. The zero detect looks at the counter's next
-    value, so a store that leaves the head at one edge already holds back a release at the next.
-    ``lsu_req_ready`` is low while the agent counter is within the request queue's depth of its
-    maximum of 1,023, so no counter wraps. An acknowledgment that finds its counter at zero leaves
-    it at zero and sets ``STATUS.ACK_ERROR``.
+    the grant register form a loop of one cycle. ``lsu_req_ready`` is held low while the agent
+    counter is 1,019 or more. With the two queue entries and the registered ready, at most 1,022
+    stores are then outstanding, so no counter passes its maximum of 1,023. An acknowledgment that
+    finds its counter at zero leaves it at zero and sets ``STATUS.ACK_ERROR``.
 12. A fill sets valid at edge 2 of its last beat's slot, so a fill and an acquire never change
     valid bits at the same edge.
-13. The beats of one fill enter the pipeline in consecutive slots. Each beat's sectors enter the
-    fill registers at its edge 3, and the return rises after the last beat.
+13. A fill beat is chosen only when every beat of its fill is in the fill FIFO, so the beats of one
+    fill enter the pipeline in consecutive slots. Each beat's sectors enter the fill registers at
+    its edge 3, and the return rises after the last beat.
 
 L2 link
 -------
 
 The link's contract is given in *Interface of the L1 data cache*, section L2 link contract.
+
+The outbound queue sends the L2 requests in slot order, one a cycle. It holds 8 +
+``STORE_BUFFER_DEPTH`` entries, one for every miss register and every store-buffer entry, so it
+never fills. A store whose credits are held is sent at edge 2 of its slot when the queue is empty,
+and a read at edge 3 at the earliest. A store starts only when the credits cover all its beats.
+With a single credit a two-beat store would wait forever, so the L2 must grant at least 2, and the
+contract grants at least 4. On a read ``l2_req_half``, ``l2_req_last`` and ``l2_req_scope`` are 0,
+and on a write ``l2_req_sectors`` and ``l2_req_mshr`` are 0.
 
 The L2 serves 120 compute units and is not reset with this block. Without a signal of its own, a
 core reset alone would leave the L2 holding request credits, fill credits, fills and
@@ -284,16 +328,56 @@ specified period of 1.1764 ns allows no rounding up. ``apb_clk`` runs at 100 MHz
 asynchronous to ``core_clk``. In ``shift`` both clocks run at 100 MHz. Every crossing between the
 two clocks goes through one of the following, so the constraints declare the clocks asynchronous.
 
-=======================  ==============  ====================================================
-Crossing                 Direction       Method
-=======================  ==============  ====================================================
-``CTRL`` bits            APB to core     Two-flop synchronizers of static bits.
-``COMMAND`` writes       APB to core     Toggle handshake through two-flop synchronizers. The
-                                         write completes once the core has carried it out.
-Core register reads      core to APB     Snapshot by toggle handshake with qualified data.
-Each reset               both            Three-flop synchronizer in its own domain and
-                                         another in the other domain.
-=======================  ==============  ====================================================
+============================  ==============  ====================================================
+Crossing                      Direction       Method
+============================  ==============  ====================================================
+``CTRL`` bits                 APB to core     Two-flop synchronizers of static bits.
+``COMMAND`` writes            both            Four-phase handshake. A request level crosses to
+                                              the core and an acknowledge level back, each
+                                              through a two-flop synchronizer.
+Core register reads           both            The same handshake, with a snapshot of the
+                                              register returned with the acknowledge.
+Each reset                    both            Three-flop synchronizer in its own domain and
+                                              another in the other domain.
+============================  ==============  ====================================================
+
+APB handshake
+~~~~~~~~~~~~~
+
+The APB side holds the request level and the core side the acknowledge level. The request word is
+a read or command flag and a two-bit field, which names the register for a read and carries the
+command bits for a write. It is loaded at the setup edge, one APB cycle before the request rises,
+and it has no reset, so a reset never changes it while the core may sample it. When the core sees
+the request it captures the word, takes a snapshot of the addressed status word and raises the
+acknowledge. For ``INVALIDATE`` it holds ``command_invalidate`` until the request stage issues the
+invalidate slot (``command_taken``), and only then raises the acknowledge. ``CLEAR_ERRORS`` is a
+one-cycle pulse. The APB side completes the access when it sees the acknowledge and lowers the
+request, the core lowers the acknowledge once the request has fallen, and a new request rises only
+after the acknowledge has fallen.
+
+The handshake returns to zero rather than toggling. A reset sets a toggle to 0, which looks like a
+finished transfer whenever the pending toggle value is 0. A level that returns to zero can only be
+moved to idle by a reset, so a reset can never complete or start a transfer. Either reset clears
+both halves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Wait states
+   * - ``ID``, ``CTRL`` or ``COMMAND`` read, ``CTRL`` write, write to a read-only register,
+       unmapped address, core-register access refused during a core reset
+     - 0
+   * - Core-register read or ``CLEAR_ERRORS`` write, ``func`` clocks
+     - Exactly 4 (6 APB cycles with the setup phase)
+   * - Core-register read or ``CLEAR_ERRORS`` write, both clocks at 100 MHz
+     - 9 in simulation, about 14 at worst
+   * - ``INVALIDATE`` write
+     - As ``CLEAR_ERRORS``, plus the wait for the invalidate slot
+
+Resets
+~~~~~~
 
 Each reset is asserted asynchronously and acts synchronously, because the kit's scan flops have no
 asynchronous reset. It is synchronized by three flops in its own domain and by three more in the
@@ -301,7 +385,10 @@ other domain. The first stage drives only the second. ``lsu_req_ready`` is force
 second stage, one cycle before the logic is reset from the third, so no request is accepted into
 logic that is entering reset and no output follows a stage that may be metastable. The
 synchronized reset is part of every clock gate's enable, so flops behind a gate are reset too.
-Data-only registers may go without reset, and every control register has one.
+Data-only registers may go without reset, and every control register has one. ``vrf_rsp_id`` and
+the narrow L2 request fields (``l2_req_op``, ``l2_req_sectors``, ``l2_req_mshr``, ``l2_req_half``,
+``l2_req_last`` and ``l2_req_scope``) are reset as well, so no control output is unknown after
+reset.
 
 No port accepts a transfer while the logic behind it is in reset. ``lsu_req_ready`` and
 ``vrf_rsp_valid`` are low during a core reset, the block ignores inbound L2 traffic while
@@ -309,37 +396,41 @@ No port accepts a transfer while the logic behind it is in reset. ``lsu_req_read
 
 A core reset alone clears the cache, the queues, the store buffer, the miss registers, the
 counters and the link state, and every line is invalid afterwards. ``l2_link_up`` falls and the L2
-follows its contract. ``CTRL`` keeps its value. The APB half of every handshake is cleared as well,
-and a core-register access in flight completes with ``apb_pslverr``. ``lsu_req_ready`` rises within
-8 cycles after the reset ends, once the configuration synchronizers have refilled.
+follows its contract. ``CTRL`` keeps its value. The APB side sees the core reset through its
+synchronizer about 3 APB cycles late. Both halves of every handshake are cleared, and a
+core-register access in flight completes with ``apb_pslverr`` unless its acknowledge reached the
+APB side first. Once the logic leaves reset, ``lsu_req_ready`` stays low for 3 more cycles while
+the configuration synchronizers refill. In simulation it rose 7 cycles after ``core_rst_n`` rose,
+within the 8 cycles that *Interface of the L1 data cache* gives.
 
-An APB reset alone returns ``CTRL`` to 0, which the core sees within 3 cycles. Both halves of every
-handshake are cleared, so a command or snapshot in flight is dropped and none is created. The cache
-and the core's traffic are not touched. The port values during each reset are listed in *Interface
-of the L1 data cache*, section Resets.
+An APB reset alone returns ``CTRL`` to 0, which the core sees within 3 core cycles of the
+synchronized APB reset. Both halves of every handshake are cleared, so a command or snapshot in
+flight is dropped and none is created. The cache and the core's traffic are not touched. An APB
+access whose setup phase falls inside the APB reset, up to the third ``apb_clk`` edge after
+``apb_rst_n`` rises, is taken once the logic leaves reset and completes then. A ``COMMAND`` read
+returns 0 without error, even during a core reset, and a write to a read-only register completes
+without error and has no effect. The port values during each reset are listed in *Interface of
+the L1 data cache*, section Resets.
 
 Each reset must stay low for at least 8 ``core_clk`` cycles and 5 ``apb_clk`` cycles, whichever is
 longer. That is 50 ns in ``func`` (5 x 10 ns is longer than 8 x 1.176 ns) and 80 ns in ``shift``
-(8 x 10 ns). The figures cover the three-stage synchronizers on both sides of every handshake:
+(8 x 10 ns). The design relies on less, and the specified lengths cover both of the following
+limits with margin:
 
-* The first stage can miss the falling edge by one cycle, the reset then takes three edges to reach
-  the third stage, and one more edge clears the logic, including flops behind clock gates. That is
-  5 cycles of each clock, since each reset is synchronized into both domains.
-* The core half of each handshake stays cleared three cycles longer. A toggle sent by the APB half
-  just before its own clear can be sampled one cycle late and needs two more edges to pass the
-  core's two-flop receiving synchronizer, so it is gone before the core leaves reset and cannot
-  arrive as a command. That makes 8 ``core_clk`` cycles.
-* The same margin on the APB side lies within its 5 cycles in ``func``, because the core half is
-  cleared within 5 core cycles, less than one APB cycle. In ``shift`` both clocks run at 100 MHz
-  and the 8 cycles apply to both.
+* A core reset must last longer than about 4 APB cycles and one core cycle. The APB side needs up
+  to 4 cycles to see the reset through its three-stage synchronizer and clear its half of the
+  handshake, and that must happen before the core half leaves reset. In ``func`` this is about
+  41 ns. In simulation a core reset of 35 ns failed and one of 41 ns passed.
+* An APB reset must last longer than about 5 core cycles, so that the core sees it and clears its
+  half of the handshake before the APB side leaves reset, and at least 2 APB cycles.
 
 Scan and clock gating
 ---------------------
 
 Every flop is a scan flop. The flow stitches 16 chains of at most 1,200 flops, ordered by
 placement. Chain 15 holds the ``apb_clk`` flops and chains 0 to 14 the ``core_clk`` flops, so no
-chain crosses clocks. At the planned depth about 13,500 flops give about 900 per core chain, and
-the 1,200 more of a third store-buffer entry raise that to about 980. No chain ends on the first
+chain crosses clocks. The 10,895 flops of the built depth give fewer than 730 per core chain, and
+even the 13,389 flops of depth 3 stay below 900. No chain ends on the first
 stage of a synchronizer, because the last flop of a chain drives its ``scan_out`` port in every
 mode and would send a possibly metastable value out of the block. The chains invert, since the
 kit's scan flop has only an inverted output.
@@ -409,9 +500,9 @@ M2     13 um (two bands of 6.5 um)   0.036 um   360
 
 The 2,145 tracks carry the 1,190 wires at 55% use, and M6 alone still holds them with a 10% track
 reserve (1,364 tracks). During planning a global route of a reduced netlist on this floorplan
-overflowed at these columns with the platform's 25% reserve, so the floorplan script prints this
-budget for every cut, and the first global route of the real netlist is judged at the eastern
-columns before anything else.
+overflowed at these columns with the platform's 25% reserve, so the global route stage prints the
+routed crossings against the tracks of every cut, and the first global route of the real netlist
+is judged at the eastern columns before anything else.
 
 If that route still overflows, the eastern tiles' macros are turned 90 degrees to lie along the
 north and south edges. This opens a 63 um corridor and costs about 7 um of width per tile. A turned
@@ -508,17 +599,24 @@ West   ``apb_``  4.5 ns           5.47 ns
 Sizing parameter
 ----------------
 
-``STORE_BUFFER_DEPTH`` (1 to 3, planned 2) is the parameter of ``l1d`` that moves area most. An
-entry holds a sector of data and mask in each of four tiles (4 x 288 = 1,152 flops) plus its
-address and state in the request stage, about 1,200 flops and 2,000 cells in all.
+``STORE_BUFFER_DEPTH`` (1 to 3) is the parameter of ``l1d`` that moves area most. An entry holds a
+sector of data and mask in each of four tiles (4 x 288 = 1,152 flops) plus its address and state in
+the request stage. The figures below are from the first synthesis of the final RTL, flat at the
+slow corner with LVT, RVT and SLVT cells, made by ``make synth STORE_BUFFER_DEPTH=N``.
 
-=====  ======================  ============  ================================
-Depth  Store-buffer flops      Cells         Back-to-back full-line stores
-=====  ======================  ============  ================================
-1      about 1,200             about 46,000  One every three cycles
-2      about 2,400             about 48,000  One every two cycles
-3      about 3,600             about 50,000  One every two cycles
-=====  ======================  ============  ================================
+=====  ========  =======  ================================
+Depth  Cells     Flops    Back-to-back full-line stores
+=====  ========  =======  ================================
+1      43,852    10,895   One every three cycles
+2      52,990    12,132   One every two cycles
+3      65,201    13,389   One every two cycles
+=====  ========  =======  ================================
+
+Depth 1 lies nearest the target of about 48,000 cells, so it is the built depth and the default of both
+``l1d`` and the flow. The hold cells that layout adds come on top (see `Outline and utilization`_).
+As built, the block takes back-to-back full-line stores at one every three cycles. At depth 2 or
+more the rate is one every two cycles, when the L2 returns each request credit in the cycle after
+its beat.
 
 Power and IR drop
 -----------------
@@ -536,20 +634,216 @@ configuration names those copies. Each macro then counts exactly its specified p
 Protocol models
 ---------------
 
-The ordering and replay rules of the block are checked by two Murphi models under ``model/``,
-which ``make model`` runs outside CI. Both are built at the smallest size at which requests
-collide.
+The ordering and replay rules of the block are checked by two Murphi models under ``model/``. The
+message model follows every message between the LSU, the block and the L2, and takes each pipeline
+slot as one step. The pipeline model steps the block one clock edge at a time through edges 0 to 4,
+with its tag, valid, class and pseudo-LRU tables, miss registers, store-buffer entries, fill beats,
+return register and skid entry, and with only the stalls and bypasses listed in `Ordering rules,
+stalls and bypasses`_. Both are built at the smallest size at which requests collide.
 
-* The message model covers the traffic between the LSU, the block and the L2 (stores, releases,
-  acquires, acknowledgments, credits and the link going down and up). A message that a state does
-  not expect is an error.
-* The pipeline model follows the pipeline cycle by cycle with all its tables (request queue,
-  store-buffer entries and their live records, miss registers with their marks, pending ways,
-  valid and class bits, the kept tag write and the stall register), and with only the stalls and
-  bypasses listed above.
+You run both with ``make model``, which is not part of CI. It builds the checkers with rumur and
+``gcc -O2 -mcx16`` in ``build/model/`` with 4 threads. It fails when a model finds an error, runs
+past 300 s, or cannot be built or run. It then builds one variant for each decided rule with that
+rule switched off, and fails unless every variant reports its own error. The whole target takes
+about 12 minutes, most of it in compiling the 15 checkers.
 
-Both check ownership (a line in at most one way, a way claimed by at most one miss register), data
-(every load returns the newest bytes that it may see), order (every rule above and the release
-order) and freedom from deadlock. Each counterexample becomes a testbench case.
+========  ==========  ===========  ========  ========
+Model     State size  States       Time      Result
+========  ==========  ===========  ========  ========
+messages  471 bits    12,340,216   127 s     no error
+pipeline  1,022 bits  5,843,696    109 s     no error
+========  ==========  ===========  ========  ========
 
-.. Findings, decisions and omissions of each model go here once make model has run.
+The times are from one ``make model`` with 4 threads on a shared 15-core machine. On a quiet
+machine the pipeline model takes about 90 s.
+
+Message model
+~~~~~~~~~~~~~
+
+The model holds one line of two 64 B halves, so every request collides, and each half stands for
+one L2 beat. The block has a request queue of 2, a store buffer of 2, 2 miss registers, 2 request
+credits, a fill FIFO of 2 beats (2 fill credits) and counters that saturate at 3, so
+``lsu_req_ready`` falls at a count of 2. The LSU issues at most 4 requests of any kind (load, store,
+acquire or release, with any half mask including the empty one, and either scope). Another agent
+writes one half of the L2 once, and the core is reset at most once. The cache starts cold or with
+either or both halves valid.
+
+It checks the following properties:
+
+* Ownership. A miss register is allocated only when free, a line has at most one installing miss
+  register, and every busy store-buffer entry belongs to exactly one store in the queue or the
+  outbound queue. A fill beat for an idle miss register, for a half not asked for, or a repeated
+  one is an error.
+* Data. Every returned half is the load's floor or a value that the L2 wrote after the floor. The
+  floor is the newest older store of this unit to that half. An acquire raises it at accept to the
+  value that the L2 holds at that moment, and a core reset sets it to the L2's value.
+* Order. When a release is granted, every older store has landed in the L2, whatever the scopes.
+  Write beats reach the L2 in program order.
+* Link and credits. Request and fill credits are conserved while the link is up, and no credit
+  count exceeds its grant. An acknowledgment or fill for a request from before the link fell, or
+  an acknowledgment that finds its counter at zero, is an error.
+* Deadlock. A state in which no rule can fire must be quiet (queues, miss registers, entries and
+  L2 empty, credits home, counters at zero). A rule that gives up the remaining reset keeps a reset
+  from hiding a deadlock. Every other rule moves a request forward or spends a budget, so no cycle
+  of busy states can occur.
+
+It leaves out ways, eviction, the kernel-constant class (so both acquire scopes clear everything),
+partial-sector merges and the pipeline timing. The L2 returns a request credit as it takes a
+request and acknowledges a store as it writes the last beat, and the block returns a fill credit
+as the fill enters the pipeline.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The model holds one set of 2 ways and 3 lines, so that misses contend for ways and a third line
+finds both ways pending. A line has 2 sectors of 2 byte lanes, and each sector travels in its own
+beat. There are 3 miss registers, a store buffer of 2, a request queue of 2, a fill FIFO of
+2 beats, 2 request credits and an agent counter that saturates at 3. The LSU issues at most 3
+requests to this set, chosen from a load of sector 0, of sector 1, of both or of none, a
+kernel-constant load of sector 0, a store of byte 0 of sector 0, a store of byte 0 of sector 0 with
+all of sector 1, an acquire of either scope and a release. In every cycle ``vrf_rsp_ready`` is free
+while a return waits, the L2 may send one fill beat or one acknowledgment, and one lookup may read
+bad parity on a way that holds a valid sector. The set starts cold, or with way 0 holding sector 0
+of a kernel-constant line and way 1 holding a whole regular line.
+
+It checks the following properties:
+
+* A line never has valid sectors in two ways, and the way of an installing miss register always
+  holds its line.
+* Every load returns, for each byte of each sector that it touches, the value of the newest older
+  store (the L2 has no other writer here). A hit never returns a sector fetched before a later
+  acquire of this unit, except kernel-constant data across an agent-scope acquire.
+* A missing load always finds a miss register, and no return overflows the skid entry, the fill
+  FIFO or the outbound queue.
+* No miss register or store-buffer entry leaks and nothing deadlocks. Every state in which all
+  inputs leave the block unchanged must be quiet.
+
+Against the block it cuts 4 ways to 2, 64 sets to 1, 4 sectors of 32 bytes to 2 sectors of 2 bytes,
+8 miss registers to 3, the fill FIFO from 4 beats to 2, the pseudo-LRU tree to one bit and the
+10-bit counters to 2 bits. It leaves out the core reset and the link, which the message model
+covers, and store scopes (every store counts on the agent counter). It also leaves out writes by
+other agents, and an acquire is checked instead through the acquire count at which each sector was
+fetched. Credits are not delayed, and each request credit comes back one cycle after its request.
+
+Decisions
+~~~~~~~~~
+
+The models needed the following decisions, and the block follows them. Most are rules of
+`Ordering rules, stalls and bypasses`_.
+
+* A fill enters the pipeline only when all its beats are in the fill FIFO, so its beats take
+  consecutive slots (rule 13).
+* A way is pending while an installing miss register holds it (rule 6).
+* A parity error clears its way's valid bits, and that way is the victim if the lookup allocates
+  and the way is not pending.
+* A tag hit with a missing sector installs into that way with no tag or class write, and its read
+  asks for every sector that the load touches.
+* Rule 2 counts the loads with a non-empty mask between edges 1 and 2. Loads past edge 2 already
+  hold their miss register, and a load with an empty mask needs none.
+* A miss register is freed at edge 2 of its last fill beat, and the load's return information
+  travels with the slot to edge 4.
+* A store-update slot may be chosen once the store's merge read at edge 3 has passed. The block
+  requests it at edge 5.
+* An acquire and a release each take one slot. A release leaves the queue head when the agent
+  counter is zero at the start of the cycle.
+* A store-buffer entry retires when its slot has passed edge 2, all its beats have been sent and
+  its update slot has passed edge 2. Retirement drops the entry from every waiting request's record
+  at the same edge (rule 1).
+* The outbound queue sends one request a cycle. A store starts only when the credits cover all its
+  remaining beats, so a two-beat store needs at least 2 request credits. With 1 the message model
+  deadlocks.
+* The pseudo-LRU bits change on load hits and allocations only. The block also counts a miss into
+  a matching way as a use.
+
+The block is more conservative than the models in three places. It drops a store with an empty
+mask at accept, where the models let it hold an entry until its slot. It keeps a stale miss
+register's way pending until the register is freed, where the models free the way for victim
+choice as soon as the fill turns stale. And any parity error in a lookup makes the load miss, where
+the models let the other ways compare as usual. In each case the block does less than the models
+allow: it holds no entry for the empty store, it has fewer ways to choose a victim from, and it
+takes no hit from a lookup with an error.
+
+The models also assume two things of the L2. It completes every write beat that it received before
+the link fell, ahead of any later request, and drops only the responses. It also keeps the order of
+all requests from this unit, while the link contract in *Interface of the L1 data cache* asks only
+for the order of requests to one line. The message model holds a single line, where the two are
+the same.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each row is one variant of ``make model``. It switches off a decided rule and reports the error
+named. The trace is the checker's shortest, and each became a case under ``tests/cases/`` that the
+bench run ``+test=cases`` replays on the block, with the reference model checking every response and
+every L2 request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Variant
+     - Trace and error
+     - Case
+   * - Store counted at accept
+     - A release is accepted, then a store behind it. The store is counted, so the release waits
+       for a store that cannot pass it. Deadlock.
+     - ``release_behind_release.case``
+   * - System release waits for system stores only
+     - An agent store, then a system release. The release is granted with the store not yet in the
+       L2: "release passes an older store".
+     - ``system_release_agent_store.case``
+   * - L2 answers requests from before the fall
+     - A store's beat reaches the L2, the core is reset, the link rises and the old acknowledgment
+       arrives: "acknowledgment for a store from before the link fell".
+     - ``reset_old_ack.case``
+   * - Store does not mark a fill stale (rule 8)
+     - A load of half 1 misses, a store to half 1 follows, the read is served first and its fill
+       installs. The next load hits the older data.
+     - ``store_stales_fill.case``
+   * - Acquire does not mark a fill stale (rule 9)
+     - A load of half 1 misses and is served, another agent writes the half, an acquire and a load
+       follow, and the old fill installs. The load hits the value from before the acquire.
+     - ``acquire_stales_fill.case``
+   * - No same-line wait (rule 1)
+     - A partial store hits, and a load of that sector hits between the store's merge read and its
+       update slot: "load returns wrong data".
+     - ``partial_store_wait.case``
+   * - Rule 1 waits on every live entry
+     - Store X, load X, store X. The load waits on the younger store's entry, which is behind it.
+       Deadlock.
+     - ``younger_store_entry.case``
+   * - Rule 2 without the staged loads
+     - With 2 miss registers, three loads of one line back to back. The third issues while the
+       second is between edges 1 and 2, and finds no miss register at edge 2.
+     - ``staged_load_count.case``
+   * - No tag bypass (rule 3)
+     - Line Y misses and takes the way of line X at edge 2. A load of X in the next slot reads the
+       old tag, takes it as a sector miss and claims the way that Y's miss owns.
+     - ``tag_bypass.case``
+   * - Update only when every touched sector is valid (rule 4)
+     - A store of byte 0 of sector 0 (valid) and all of sector 1 (invalid) skips its update, and a
+       load of sector 0 hits the old byte.
+     - ``update_per_sector.case``
+   * - Pending ways not skipped (rule 6)
+     - Two misses to different lines in a cold set both choose way 0.
+     - ``pending_way.case``
+   * - Regular install keeps class 1
+     - A regular fill of sector 1 of a constant line, an agent acquire, and a load of sector 1 hits
+       data fetched before the acquire.
+     - ``regular_fill_class.case``
+   * - Parity error misses the whole lookup
+     - X is in way 0 and Y in way 1. A load of X reads bad parity on way 1, misses and installs X in
+       way 1 as well: "a line lives in one way".
+     - ``parity_other_way.case``, not yet replayed
+
+The parity case needs a case command that flips a bit in one tag read of a chosen way, which the
+testbench does not have yet, so it is not listed in ``tests/cases/index.txt`` and is not yet
+replayed. The index also holds two cases that come from the design review rather than the models
+(``release_orders_stores.case`` and ``acquire_during_fill.case``).
+
+Two further runs were made by hand. With only the fill's way check (rule 7) off, the pipeline model
+finds no error. With the tag bypass and the way check both off, and the ownership invariant
+removed, a line lives in two ways. Either guard alone keeps the data right, and the bypass also
+keeps the way of every installing miss register holding its line, so both stay in the design. At
+the full size of 3 miss registers and 3 requests rule 2 cannot fail, so its variant runs with 2 miss
+registers.
