@@ -15,9 +15,11 @@ RC_TCL ?= $(KIT)/setRC.tcl
 
 OPENROAD ?= openroad
 
-# The global route stage draws its pictures on a virtual display (package xvfb).
+# Placement settings
+# Timing-driven global placement takes about 20 minutes here against 3 without it, and gave
+# about 550 ps better WNS after repair. PLACE_TIMING_DRIVEN=0 leaves it out where time counts.
 PLACE_DENSITY ?= 0.60
-PLACE_TIMING_DRIVEN ?= 0
+PLACE_TIMING_DRIVEN ?= 1
 BACK_ENV = BACK_DIR=$(BACK) THREADS=$(THREADS) NETLIST=$(BACK_NETLIST) SDC_FILE=$(BACK_SDC) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
   LIB_FILES="$(LIB_FILES)" TRACKS_TCL=$(TRACKS_TCL) RC_TCL=$(RC_TCL)
@@ -56,12 +58,18 @@ $(BACK)/3_pdn.odb: flow/pdn.tcl $(BACK)/2_floorplan.odb
 $(BACK)/4_scan.odb: flow/scan_replace.tcl $(BACK)/3_pdn.odb
 	$(call run_stage,flow/scan_replace.tcl,4_scan)
 
-$(BACK)/5_gplace.odb $(BACK)/chains.txt &: flow/place.tcl flow/scan_stitch.tcl $(BACK)/4_scan.odb
+$(BACK)/place.settings: FORCE
+	@mkdir -p $(BACK)
+	@echo "PLACE_DENSITY=$(PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BACK)/5_gplace.odb $(BACK)/chains.txt &: flow/place.tcl flow/scan_stitch.tcl $(BACK)/4_scan.odb $(BACK)/place.settings
 	$(call run_stage,flow/place.tcl,5_gplace,PLACE_STEP=global PLACE_DENSITY=$(PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN))
 
 $(BACK)/6_placed.odb: flow/place.tcl $(BACK)/5_gplace.odb
 	$(call run_stage,flow/place.tcl,6_placed,PLACE_STEP=detail)
 
+# Draw the pictures of this stage on a virtual display (package xvfb)
 $(BACK)/7_groute.odb: flow/groute.tcl $(BACK)/6_placed.odb
 	$(call run_stage,flow/groute.tcl,7_groute,,xvfb-run -a $(OPENROAD) -gui)
 
@@ -83,5 +91,5 @@ check-floorplan-bad: $(BACK)/6_placed.odb $(BACK)/chains.txt scripts/check_floor
 	@echo "check_floorplan failed on the turned macro, as it must"
 
 back-clean:
-	rm -rf $(BACK)/*.odb $(BACK)/inputs.md5 $(BACK)/chains.txt $(BACK)/feedpoints.toml $(BACK)/*.png \
+	rm -rf $(BACK)/*.odb $(BACK)/inputs.md5 $(BACK)/place.settings $(BACK)/chains.txt $(BACK)/feedpoints.toml $(BACK)/*.png \
 	  $(BACK)/logs $(BACK)/reports $(BACK)/bad

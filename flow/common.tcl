@@ -65,6 +65,7 @@ proc data_macros {} {
   return $macros
 }
 
+# Route signals on M2 to M7 with the reserve above
 proc set_routing {} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   foreach {layer adjustment} $::routing_reserve {
@@ -109,7 +110,7 @@ proc check_macros {} {
 # Report setup slack at the slow corner
 proc report_setup {name} {
   set report $::back_dir/reports/${name}_setup.rpt
-  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew capacitance fanout net} -digits 1 > $report
   report_tns -digits 1 >> $report
   report_wns -digits 1 >> $report

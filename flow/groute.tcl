@@ -106,7 +106,7 @@ gui::set_heatmap Routing rebuild
 save_image -area $area -width 2400 $back_dir/congestion.png
 gui::dump_heatmap Routing $back_dir/reports/7_congestion.csv
 
-# Print the worst congestion over each data macro column
+# Print the highest routing usage over each data macro column
 set map [open $back_dir/reports/7_congestion.csv]
 gets $map
 set worst {}
@@ -123,7 +123,7 @@ while {[gets $map line] >= 0} {
 close $map
 set index 0
 foreach column $columns {
-  puts [format "column x %6.1f-%6.1f: worst routing congestion %.0f%%" \
+  puts [format "column x %6.1f-%6.1f: highest routing usage in a 10 um bin %.0f%%" \
     [expr {double([lindex $column 0]) / $dbu}] [expr {double([lindex $column 1]) / $dbu}] [dict get $worst $index]]
   incr index
 }

@@ -24,7 +24,7 @@ set core [$block getCoreArea]
 set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
-# Find the data macro columns and the routing bands above and below them
+# Find the data macro columns from the floorplan's blockages, and the bands above and below
 set macro_ly $core_uy
 set macro_uy $core_ly
 set columns {}
@@ -37,14 +37,17 @@ foreach inst [data_macros] {
   set macro_uy [expr {max($macro_uy, [[$inst getBBox] yMax] / double($dbu))}]
 }
 
-# Place one M6 pair in the middle of each band and repeat it every eighth of the way between
-# The pairs in the bands are the only power metal that crosses the macro columns on M6.
+# Place one M6 pair in the middle of each band and seven more evenly between them
+# The pairs in the bands are the only M6 power metal across the macro columns. They tie the
+# regions between the columns together, and since M5 and M7 both run north to south, the
+# macros' M5 straps reach M7 through them.
 set pair [expr {2 * $m6_width + $m6_spacing}]
 set lower_pair [expr {($core_ly + $macro_ly - $pair) / 2}]
 set upper_pair [expr {($macro_uy + $core_uy - $pair) / 2}]
 set m6_pitch [expr {($upper_pair - $lower_pair) / 8}]
 
-# Keep every other M6 strap off the macro columns while the grid is drawn
+# Keep the other M6 straps off the macro columns while the grid is drawn
+# pdngen leaves out straps where an obstruction lies, and the obstructions go again after.
 set m6 [[ord::get_db_tech] findLayer M6]
 set obstructions {}
 foreach column $columns {

@@ -7,9 +7,12 @@ if {$::env(PLACE_STEP) eq "global"} {
   read_constraints
   set_routing
 
-  # Place globally, driven by routability and, where asked, by timing
-  # Timing-driven placement repairs the whole netlist virtually at each reweighting, which
-  # takes about 20 minutes here against 3 without it.
+  # Limit the fanout for every repair
+  # Without a limit repair strings the 12,000 scan enable pins on one chain of buffers, 3 ns
+  # long, and timing-driven placement keeps that chain. A limit of 40 makes it build a tree.
+  set_max_fanout 40 [current_design]
+
+  # Place globally, driven by routability and, unless turned off, by timing
   set drivers [list -routability_driven]
   if {$::env(PLACE_TIMING_DRIVEN)} {
     lappend drivers -timing_driven
@@ -25,14 +28,12 @@ if {$::env(PLACE_STEP) eq "global"} {
   read_stage 5_gplace
   read_constraints
   set_routing
+  set_max_fanout 40 [current_design]
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
   estimate_parasitics -placement
 
   # Buffer the ports and repair slew, capacitance and fanout
-  # Without a fanout limit repair_design strings the 12,000 scan enable pins on one chain of
-  # buffers, 3 ns long. A limit of 40 makes it build a tree.
   buffer_ports -inputs -outputs
-  set_max_fanout 40 [current_design]
   repair_design
 
   # Legalize

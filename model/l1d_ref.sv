@@ -53,6 +53,7 @@ module l1d_ref (
     line_t        addr;
     data_t        data;
     logic [127:0] mask;
+    longint       made;
   } stale_t;
 
   // Stale bytes that a pending load may return
@@ -82,9 +83,10 @@ module l1d_ref (
   data_t l2_memory [line_t];
   data_t lsu_view [line_t];
 
-  // Lines that may be in the cache, and lines that may be kernel-constant
-  bit may_cache [line_t];
-  bit may_constant [line_t];
+  // Lines that may be in the cache, and lines that may be kernel-constant, with the cycle of the
+  // last load that could have put them there
+  longint may_cache [line_t];
+  longint may_constant [line_t];
   stale_t stale_q [$];
 
   // Pending loads, by ID
@@ -235,6 +237,7 @@ module l1d_ref (
       entry.addr = addr;
       entry.data = old_data;
       entry.mask = changed;
+      entry.made = cycle;
       stale_q.push_back(entry);
     end
     l2_memory[addr] = merge_bytes(l2_line(addr), data, mask);
@@ -242,18 +245,24 @@ module l1d_ref (
     return 1;
   endfunction
 
-  // Acquire, from the LSU or from the INVALIDATE command
-  function automatic void acquire(logic system_scope);
+  function automatic bit after(longint when, longint since);
+    return since >= 0 && when >= since;
+  endfunction
+
+  // Acquire, from the LSU or from the INVALIDATE command. A command takes its slot at some cycle
+  // between its APB write starting (since) and completing, so keep what a load or another unit
+  // may have cached in that window.
+  function automatic void acquire(logic system_scope, longint since = -1);
     stale_t kept [$];
     line_t keys [$];
     foreach (stale_q[i]) begin
-      if (!system_scope && may_constant.exists(stale_q[i].addr)) begin
+      if (!system_scope && may_constant.exists(stale_q[i].addr) || after(stale_q[i].made, since)) begin
         kept.push_back(stale_q[i]);
       end
     end
     stale_q = kept;
     foreach (may_cache[addr]) begin
-      if (system_scope || !may_constant.exists(addr)) begin
+      if ((system_scope || !may_constant.exists(addr)) && !after(may_cache[addr], since)) begin
         keys.push_back(addr);
       end
     end
@@ -261,7 +270,15 @@ module l1d_ref (
       may_cache.delete(keys[i]);
     end
     if (system_scope) begin
-      may_constant.delete();
+      keys.delete();
+      foreach (may_constant[addr]) begin
+        if (!after(may_constant[addr], since)) begin
+          keys.push_back(addr);
+        end
+      end
+      foreach (keys[i]) begin
+        may_constant.delete(keys[i]);
+      end
     end
   endfunction
 
@@ -338,9 +355,9 @@ module l1d_ref (
               alternative_q.push_back(alternative);
             end
           end
-          may_cache[addr] = 1;
+          may_cache[addr] = cycle;
           if (lsu_req_op == OP_CONSTANT) begin
-            may_constant[addr] = 1;
+            may_constant[addr] = cycle;
           end
         end
         if (lsu_req_expect[EXPECT_HIT]) begin

@@ -47,6 +47,13 @@
     end
   endtask
 
+  // INVALIDATE with traffic running: the command's slot lies somewhere in the APB access
+  task automatic invalidate_command();
+    longint start = u_ref.cycle;
+    write_register(REG_COMMAND, 32'h1);
+    u_ref.acquire(1, start);
+  endtask
+
   task automatic set_no_allocate(bit value);
     write_register(REG_CTRL, {31'd0, value});
     repeat (8) @(posedge core_clk);
@@ -394,6 +401,45 @@
     test_sets();
   endtask
 
+  // Ways of every set as the replacement rules place them
+  line_t placed_line [64][4];
+  bit    placed_valid [64][4];
+  bit    tree_right [64];
+  bit    tree_odd [64][2];
+
+  // Point the set's tree away from the way just used
+  function automatic void tree_touch(int set, int way);
+    tree_right[set] = way < 2;
+    tree_odd[set][way / 2] = way % 2 == 0;
+  endfunction
+
+  function automatic int tree_victim(int set);
+    int pair;
+    for (int way = 0; way < 4; way++) begin
+      if (!placed_valid[set][way]) begin
+        return way;
+      end
+    end
+    pair = int'(tree_right[set]);
+    return 2 * pair + int'(tree_odd[set][pair]);
+  endfunction
+
+  // Load a full line and expect the hit or miss that the rules predict, one miss per set in flight
+  function automatic int placed_load(int set, line_t addr);
+    int way;
+    for (way = 0; way < 4; way++) begin
+      if (placed_valid[set][way] && placed_line[set][way] == addr) begin
+        tree_touch(set, way);
+        return load(addr, FULL, HINT_HIT);
+      end
+    end
+    way = tree_victim(set);
+    placed_line[set][way] = addr;
+    placed_valid[set][way] = 1;
+    tree_touch(set, way);
+    return load(addr, FULL, HINT_MISS);
+  endfunction
+
   // Replacement, classes and tag bypass in every set
   task automatic test_sets();
     line_t resident [64][$];
@@ -403,7 +449,10 @@
     line_t known [64][2];
     line_t fresh [64];
     line_t chosen;
+    line_t evicted [64];
     int order [$];
+    int victims [64][$];
+    int way;
 
     // Two kernel-constant and two regular lines per set, in a random order of ways
     for (int pass = 0; pass < 2; pass++) begin
@@ -493,6 +542,50 @@
       end
     end
     wait_quiet();
+
+    // Every way of every set as the victim of the pseudo-LRU tree. Four fills of an empty set take
+    // ways 0 to 3 and leave every tree bit known.
+    $display("loads: pseudo-LRU victims in every set");
+    void'(acquire(SYSTEM));
+    for (int set = 0; set < 64; set++) begin
+      for (int k = 0; k < 4; k++) begin
+        placed_valid[set][k] = 0;
+      end
+      victims[set] = '{0, 1, 2, 3};
+      victims[set].shuffle();
+    end
+    for (int round = 0; round < 4; round++) begin
+      for (int set = 0; set < 64; set++) begin
+        void'(placed_load(set, fresh_line(set)));
+      end
+      wait_drained();
+    end
+    for (int target = 0; target < 4; target++) begin
+      // Touch the victim's neighbor and then a way of the other pair, and miss
+      for (int set = 0; set < 64; set++) begin
+        way = victims[set][target];
+        void'(placed_load(set, placed_line[set][way ^ 1]));
+        void'(placed_load(set, placed_line[set][way ^ (2 + int'($urandom_range(1)))]));
+        if (tree_victim(set) != way) begin
+          fail($sformatf("testbench: set %0d points at way %0d, not way %0d", set, tree_victim(set), way));
+        end
+        evicted[set] = placed_line[set][way];
+        void'(placed_load(set, fresh_line(set)));
+      end
+      wait_drained();
+
+      // Hit the four lines left in a random order, then miss on the evicted line
+      for (int set = 0; set < 64; set++) begin
+        order = '{0, 1, 2, 3};
+        order.shuffle();
+        foreach (order[k]) begin
+          void'(placed_load(set, placed_line[set][order[k]]));
+        end
+        void'(placed_load(set, evicted[set]));
+      end
+      wait_drained();
+      $display("loads: victim %0d of every set checked", target);
+    end
   endtask
 
   // Stores
@@ -837,6 +930,7 @@
     line_t lines [$];
     line_t pool [$];
     int target;
+    int set;
 
     bring_up();
     for (int i = 0; i < 64; i++) begin
@@ -857,8 +951,10 @@
     wait_quiet();
     ready_low_percent = 0;
 
-    // Ready low for 100 cycles in a hit stream
+    // Ready low for 100 cycles in a hit stream. A system acquire first drops the kernel-constant
+    // lines of the random traffic, because the agent acquires below expect every line cleared.
     $display("backpressure: 100-cycle drops of vrf_rsp_ready");
+    void'(acquire(SYSTEM));
     warm(lines);
     for (int round = 0; round < 3; round++) begin
       for (int i = 0; i < 300; i++) begin
@@ -897,6 +993,28 @@
           ready_low_cycles <= length;
           wait_drained();
         end
+      end
+    end
+
+    // Stalls on lookups of a set right behind a miss that writes a new tag into it, with
+    // requests to other sets queued behind
+    $display("backpressure: stalls on lookups right behind an allocating miss");
+    warm(lines);
+    for (int length = 1; length <= 5; length += 2) begin
+      for (int delay = 0; delay < 8; delay++) begin
+        set = 8 + 4 * (length - 1) + delay;
+        void'(load(lines[set + 1], FULL, HINT_HIT));
+        void'(load(lines[set + 2], FULL, HINT_HIT));
+        void'(load(lines[set], FULL, HINT_HIT));
+        target = load(fresh_line(set), FULL, HINT_MISS);
+        void'(load(lines[set], FULL, HINT_HIT));
+        void'(load(lines[set + 3], FULL, HINT_HIT));
+        void'(load(lines[set], FULL, HINT_HIT));
+        void'(load(lines[set + 4], FULL, HINT_HIT));
+        wait_accepted(target);
+        repeat (delay) @(posedge core_clk);
+        ready_low_cycles <= length;
+        wait_drained();
       end
     end
 
@@ -1377,6 +1495,7 @@
 
   // Tag parity errors, injected through the tag macro model
 
+  // Look at the read count between edges, so that exactly one read edge is corrupted
   task automatic flip_next_read(int set, logic [63:0] mask);
     int unsigned done_before = l1d_tb_pkg::tag_flip_reads_done;
     l1d_tb_pkg::tag_flip_set = 6'(set);
@@ -1386,10 +1505,9 @@
       begin
         int waited = 0;
         while (l1d_tb_pkg::tag_flip_reads_done == done_before && waited < 100) begin
-          @(posedge core_clk);
+          @(negedge core_clk);
           waited++;
         end
-        @(negedge core_clk);
         l1d_tb_pkg::tag_flip_read = 0;
         if (waited >= 100) begin
           fail("the tag macro model corrupted no read");
@@ -1405,6 +1523,46 @@
     @(posedge core_clk);
   endtask
 
+  // A tag bit of way 0 or 1 in the word, which the model flips in both macros
+  function automatic logic [63:0] tag_bit(int way);
+    return (way % 2 == 1) ? 64'h0000_0020_0000_0000 : 64'h0000_0000_0000_0020;
+  endfunction
+
+  function automatic logic [31:0] parity_log(int count, int way, int set);
+    return {16'd0, 8'(count), 2'(way), 6'(set)};
+  endfunction
+
+  // Corrupt the stored tag of one way and check the logged error on the next lookup
+  task automatic expect_parity_way(int set, int way, line_t addr);
+    write_register(REG_COMMAND, 32'h2);
+    corrupt_stored(set, tag_bit(way));
+    void'(load(addr, FULL, HINT_MISS));
+    wait_drained();
+    expect_register(REG_PARITY_LOG, parity_log(1, way, set));
+    void'(load(addr, FULL, HINT_HIT));
+    wait_drained();
+  endtask
+
+  // Eight loads back to back with the return held, so the fifth is in the tag stage and the
+  // fourth in the data stage when the stall register sets. Delay -1 holds vrf_rsp_ready low
+  // from before the first response, else it falls delay cycles after the first load.
+  task automatic stalled_burst(line_t others [$], int position, line_t addr, logic [2:0] hint, int delay,
+                               int length);
+    int first = next_tag;
+    if (delay < 0) begin
+      ready_low_cycles = length;
+    end
+    for (int k = 0; k < 8; k++) begin
+      void'(load((k == position) ? addr : others[k], FULL, (k == position) ? hint : HINT_HIT));
+    end
+    if (delay >= 0) begin
+      wait_accepted(first);
+      repeat (delay) @(posedge core_clk);
+      ready_low_cycles <= length;
+    end
+    wait_drained();
+  endtask
+
   task automatic test_parity();
     line_t addr;
     int set;
@@ -1412,6 +1570,17 @@
     logic [31:0] log_value;
     logic [63:0] way_bit;
     logic [63:0] other_bit;
+    int sets [$];
+    int low_set;
+    int high_set;
+    int flip_set;
+    int error_set;
+    int error_way;
+    int tag;
+    longint reads_before;
+    line_t others [$];
+    line_t low_lines [$];
+    line_t high_lines [$];
 
     bring_up();
     set = int'($urandom_range(63));
@@ -1461,6 +1630,82 @@
       wait_drained();
     end
     expect_register(REG_PARITY_LOG, {16'd0, 8'd255, 2'(way), 6'(set)});
+    expect_register(REG_STATUS, 32'h5, 32'h7);
+
+    // Other sets for the logged-way checks, and hits in eight more to surround them
+    for (int other = 0; other < 64; other++) begin
+      if (other != set) begin
+        sets.push_back(other);
+      end
+    end
+    sets.shuffle();
+    low_set = sets[0];
+    high_set = sets[1];
+    flip_set = sets[2];
+    for (int k = 0; k < 8; k++) begin
+      others.push_back(fresh_line(sets[3 + k]));
+    end
+    warm(others);
+
+    // Ways 0 and 1 of one set, ways 2 and 3 of another, so the model's flip hits one valid way
+    $display("parity: logged set and way for each way");
+    for (int k = 0; k < 2; k++) begin
+      low_lines.push_back(fresh_line(low_set));
+      warm('{low_lines[k]});
+    end
+    u_l2.fill_hold = 1;
+    reads_before = u_l2.reads_total;
+    for (int k = 0; k < 4; k++) begin
+      high_lines.push_back(fresh_line(high_set));
+      void'(load(high_lines[k], FULL, HINT_MISS));
+    end
+    wait_reads(reads_before + 4);
+
+    // Stop the fills of ways 0 and 1 from installing by storing to their lines
+    void'(store(high_lines[0], FULL));
+    tag = store(high_lines[1], FULL);
+    wait_accepted(tag);
+    repeat (8) @(posedge core_clk);
+    u_l2.fill_hold = 0;
+    wait_quiet();
+    expect_parity_way(low_set, 0, low_lines[0]);
+    expect_parity_way(low_set, 1, low_lines[1]);
+    expect_parity_way(high_set, 2, high_lines[2]);
+    expect_parity_way(high_set, 3, high_lines[3]);
+
+    // Errors on lookups that a return stall holds in the tag or data stage
+    for (int trial = 0; trial < 3; trial++) begin
+      error_set = (trial == 0) ? low_set : high_set;
+      error_way = trial + 1;
+      addr = (trial == 0) ? low_lines[1] : high_lines[trial + 1];
+      $display("parity: errors on way %0d held by return stalls", error_way);
+      for (int position = 2; position <= 6; position++) begin
+        write_register(REG_COMMAND, 32'h2);
+        corrupt_stored(error_set, tag_bit(error_way));
+        stalled_burst(others, position, addr, HINT_MISS, -1, 40);
+        expect_register(REG_PARITY_LOG, parity_log(1, error_way, error_set));
+      end
+      for (int delay = 0; delay < 6; delay++) begin
+        for (int length = 1; length <= 3; length += 2) begin
+          write_register(REG_COMMAND, 32'h2);
+          corrupt_stored(error_set, tag_bit(error_way));
+          stalled_burst(others, 4, addr, HINT_MISS, delay, length);
+          expect_register(REG_PARITY_LOG, parity_log(1, error_way, error_set));
+        end
+      end
+    end
+
+    // A corrupted tag read of the lookup held in the tag stage is replaced by the read that the
+    // stall repeats, while the lookups just ahead and behind keep theirs
+    $display("parity: a corrupted tag read repeated during a stall");
+    addr = fresh_line(flip_set);
+    warm('{addr});
+    for (int position = 3; position <= 5; position++) begin
+      write_register(REG_COMMAND, 32'h2);
+      flip_next_read(flip_set, tag_bit(0));
+      stalled_burst(others, position, addr, (position == 4) ? HINT_HIT : HINT_MISS, -1, 40);
+      expect_register(REG_PARITY_LOG, (position == 4) ? 32'd0 : parity_log(1, 0, flip_set));
+    end
     expect_register(REG_STATUS, 32'h5, 32'h7);
   endtask
 
@@ -1523,8 +1768,7 @@
           fork
             begin
               write_register(REG_CTRL, 32'($urandom_range(1)));
-              write_register(REG_COMMAND, 32'h1);
-              u_ref.acquire(1);
+              invalidate_command();
             end
           join_none
         end
@@ -1637,10 +1881,7 @@
           external_write(addr, case_mask(word[2]));
         end
         "ctrl": set_no_allocate(word[0].atoi() != 0);
-        "invalidate": begin
-          write_register(REG_COMMAND, 32'h1);
-          u_ref.acquire(1);
-        end
+        "invalidate": invalidate_command();
         "reset": begin
           pulse_reset(word[0] != "apb", word[0] != "core");
           if (word[0] != "apb") begin
