@@ -27,11 +27,10 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Sign-off holds scan_en low in this mode. The flow leaves it free, so that the shift paths
-# get hold repair from this file.
-if {[info exists ::SIGNOFF_MODE]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Hold scan_en low in this mode. It changes only with the clocks stopped or at the shift rate,
+# so its 850 MHz path to every scan-enable pin is not a functional path. Shift paths get their
+# hold repair from the shift constraints.
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set inputs [get_ports -filter "direction == input" {core_* apb_* lsu_* vrf_* l2_* scan_*}]
@@ -125,10 +124,3 @@ set into_apb [get_pins {
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $into_apb
 set_false_path -hold -from [get_clocks core_clk] -to $into_apb
 
-# scan_en, timed against core_clk, also reaches the apb_clk scan flops once the chains are
-# stitched. It changes only with the clocks stopped or at the shift rate, so the flow bounds that
-# path like a crossing. Sign-off holds scan_en constant, which leaves no such path.
-if {![info exists ::SIGNOFF_MODE]} {
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk]
-    set_false_path -hold -from [get_ports scan_en] -to [get_clocks apb_clk]
-}
