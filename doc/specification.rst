@@ -129,12 +129,13 @@ Edge   Stage        Work
 1      Tag read     The chosen slot leaves the queue head and the tag macros sample its set.
 2      Hit          Parity, tag compare, sector valid, way encode and victim choice finish in
                     the cycle ending here. Valid, class and pseudo-LRU flops and the flash
-                    clear update at this edge. A store is counted by the scope unit. A miss's
-                    read enters the outbound queue, and a store's first beat is sent if the
-                    queue is empty and the credits for all its beats are held.
+                    clear update at this edge, and a new tag enters the tag write register. A
+                    store is counted by the scope unit. A miss's read enters the outbound
+                    queue, and a store's first beat is sent if the queue is empty and the
+                    credits for all its beats are held.
 3      Data         The eight data macros sample {set, way}, and each tile reads or writes on
-                    its own. A fill beat's sectors enter the tiles' fill registers. A miss's
-                    read is sent at this edge at the earliest.
+                    its own. The tag macro writes the new tag. A fill beat's sectors enter the
+                    tiles' fill registers. A miss's read is sent at this edge at the earliest.
 4      Return       Each tile's return register captures its sector from its macro or from its
                     fill register, and ``vrf_rsp_valid`` rises.
 =====  ===========  ==========================================================================
@@ -145,15 +146,16 @@ in the return registers at edge 4. The load-hit latency is therefore 4 cycles, a
 block returns 128 B x 850 MHz = 108.8 GB/s. Every fill beat, store update and acquire takes a slot
 that would otherwise carry a hit.
 
-``lsu_req_ready``, ``vrf_rsp_valid``, ``l2_req_valid`` and ``l2_link_up`` come from registers,
-and no input port reaches an output port through logic alone. The raw ``vrf_rsp_ready`` enables
-each tile's return register and its skid entry. The stall register is the skid entry's valid bit,
-so the stall has a whole cycle to reach every stage. While it is set, the arbiter and the tag, data
-and return stages hold their slots. At every stalled edge the tag macros read the held set again
-and the data macros repeat the held reads, so the data is still on the macro outputs when the stall
-ends, and no macro is written. A stalled slot changes valid, class, pseudo-LRU and miss state only
-at the edge at which it advances. The merge stage, the L2 link, the fill FIFO, the counters and the
-accept of new requests keep running during a stall.
+``lsu_req_ready``, ``vrf_rsp_valid``, ``l2_req_valid`` and ``l2_link_up`` come from registers, and
+no input port reaches an output port through logic alone. The raw ``vrf_rsp_ready`` enables each
+tile's return register and its skid entry. The stall register is the skid entry's valid bit, so the
+stall has a whole cycle to reach every stage. While it is set, the arbiter and the tag, data and
+return stages hold their slots. At every stalled edge the tag macros read the held set again and the
+data macros repeat the held reads, so the data is still on the macro outputs when the stall ends. No
+data macro is written at a stalled edge. A tag write that was registered at the edge before still
+goes ahead, because its slot has already left the tag stage. A stalled slot changes valid, class,
+pseudo-LRU and miss state only at the edge at which it advances. The merge stage, the L2 link, the
+fill FIFO, the counters and the accept of new requests keep running during a stall.
 
 Hits and misses
 ~~~~~~~~~~~~~~~
@@ -165,14 +167,15 @@ leaves the pseudo-LRU bits unchanged and uses no miss register, way or L2 reques
 
 Any other load is a miss. It takes a miss register and asks the L2 for every sector it touches, and
 its whole return comes from the fill. A load whose tag matches a way with good parity but misses a
-sector fetches into that way, with no victim choice and no tag write. On a tag miss the load
-chooses a victim way, writes the new tag and class, and clears that way's valid bits at edge 2. The
-victim is, in this order, a way with a parity error in this lookup, the lowest-numbered way with no
-valid sector, or the way that the pseudo-LRU tree points to. Pending ways are left out of all three
-choices (rule 6 below). The tree is followed from its root, and at each node a branch with no
-eligible way is passed over for the other. A load hit and a miss that takes a way set the set's
-tree bits to point away from the way used. Stores, return-only misses and loads with an empty mask
-leave them unchanged.
+sector fetches into that way, with no victim choice and no tag write. On a tag miss the load chooses
+a victim way, sets the new class and clears that way's valid bits at edge 2. Its tag is registered
+at edge 2 and written into the tag macro at edge 3, so the victim choice does not have to reach the
+macro's write pins in the same cycle. The victim is, in this order, a way with a parity error in
+this lookup, the lowest-numbered way with no valid sector, or the way that the pseudo-LRU tree
+points to. Pending ways are left out of all three choices (rule 6 below). The tree is followed from
+its root, and at each node a branch with no eligible way is passed over for the other. A load hit
+and a miss that takes a way set the set's tree bits to point away from the way used. Stores,
+return-only misses and loads with an empty mask leave them unchanged.
 
 Parity is checked only on ways with a valid sector. Any parity error makes a load miss. If another
 way still matches with good parity, the miss fetches into that way, and otherwise the faulty way
@@ -214,7 +217,8 @@ covered in part is read at edge 3 and merged in its tile into the entry's own se
 later store-update slot writes it (rule 4 below). The entry keeps its original mask for the beats.
 Store misses do not allocate. The entry retires when its beats are sent and its cache update is
 done. A store with an empty mask is dropped at accept, like a reserved operation. It takes no entry,
-sends nothing and is not counted.
+sends nothing and is not counted. Its data and mask are still written into the entry chosen for
+the next store, which stays free, so the mask's OR does not reach the store buffer's clock gates.
 
 The store rate follows from how long a full-line store holds its entry. Without contention its
 first beat is loaded into the link's output register at edge 2 and its second at edge 3, and its
@@ -249,8 +253,11 @@ into the pipeline model (see `Protocol models`_).
    after counting the loads with a non-empty mask in the tag stage (between edges 1 and 2). Loads
    past edge 2 already hold their miss register. A load with an empty mask needs none and skips
    the check.
-3. The tag pipeline keeps the last tag write (set, way and tag). A lookup of that set in the next
-   cycle uses the kept tag in place of the macro word.
+3. The tag pipeline keeps the last two tag writes (set, way and tag). A tag is registered at edge
+   2 and written into the macro at the next edge, and a read at that edge returns the old word. A
+   lookup that read its set at either of these two edges therefore uses the kept tag of that way
+   in place of the macro word, the newer one where both writes name the same set and way. Parity
+   is not checked on a bypassed way.
 4. A store-update slot looks the tag up again. It writes every merged sector that is still valid
    in the matching way, sector by sector, whatever the state of the store's other sectors. A
    sector that has been invalidated, or a way that no longer holds the line, is not written.
@@ -762,6 +769,10 @@ choice as soon as the fill turns stale. And any parity error in a lookup makes t
 the models let the other ways compare as usual. In each case the block does less than the models
 allow: it holds no entry for the empty store, it has fewer ways to choose a victim from, and it
 takes no hit from a lookup with an error.
+
+The pipeline model writes a new tag into its table at edge 2 and bypasses that one write. The block
+writes its tag macro one edge later and bypasses the last two writes (rule 3), so every lookup
+compares against the same tags as in the model.
 
 The models also assume two things of the L2. It completes every write beat that it received before
 the link fell, ahead of any later request, and drops only the responses. It also keeps the order of

@@ -24,12 +24,15 @@ module fakeregfile_64x64 (
 
   reg [63:0] mem [0:63];
 
+  // Testbench controls for tag faults
+  import l1d_tb_pkg::*;
+
   // Read port, with a testbench hook that corrupts reads of one word
   always @(posedge rclk) begin
     if (ren_in) begin
-      if (l1d_tb_pkg::tag_flip_read && raddr_in == l1d_tb_pkg::tag_flip_set) begin
-        rdata_out <= mem[raddr_in] ^ l1d_tb_pkg::tag_flip_mask;
-        l1d_tb_pkg::tag_flip_reads_done = l1d_tb_pkg::tag_flip_reads_done + 1;
+      if (tag_flip_read && raddr_in == tag_flip_set) begin
+        rdata_out <= mem[raddr_in] ^ tag_flip_mask;
+        tag_flip_reads_done = tag_flip_reads_done + 1;
       end else begin
         rdata_out <= mem[raddr_in];
       end
@@ -37,8 +40,8 @@ module fakeregfile_64x64 (
   end
 
   // Corrupt a stored word when the testbench asks
-  always @(l1d_tb_pkg::tag_corrupt_count) begin
-    mem[l1d_tb_pkg::tag_flip_set] = mem[l1d_tb_pkg::tag_flip_set] ^ l1d_tb_pkg::tag_flip_mask;
+  always @(tag_corrupt_count) begin
+    mem[tag_flip_set] = mem[tag_flip_set] ^ tag_flip_mask;
   end
 
   // Write port, bit by bit under the mask

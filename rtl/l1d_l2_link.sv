@@ -231,7 +231,7 @@ module l1d_l2_link #(
   logic [3:0]        fifo_half;
   logic [1:0]        write_pointer;
   logic [1:0]        issue_pointer;
-  logic [1:0]        pop_pointer;
+  logic [3:0]        pop_select;
   logic              fifo_write;
 
   assign fifo_write = l2_fill_valid & link_up;
@@ -264,19 +264,26 @@ module l1d_l2_link #(
     if (reset) begin
       write_pointer <= 2'd0;
       issue_pointer <= 2'd0;
-      pop_pointer <= 2'd0;
+      pop_select <= 4'b0001;
       fill_count <= 3'd0;
     end else begin
       if (fifo_write) write_pointer <= write_pointer + 2'd1;
       if (fill_issue) issue_pointer <= issue_pointer + 2'd1;
-      if (fill_pop) pop_pointer <= pop_pointer + 2'd1;
+      if (fill_pop) pop_select <= {pop_select[2:0], pop_select[3]};
       fill_count <= fill_count + {2'd0, fifo_write} - {2'd0, fill_issue};
     end
   end
 
   assign fill_head_mshr = fifo_mshr[issue_pointer];
   assign fill_head_half = fifo_half[issue_pointer];
-  assign fill_data = fifo_data[pop_pointer];
+
+  // Select the beat leaving the buffer by a one-hot pointer, which fans out to every data bit
+  always_comb begin
+    fill_data = '0;
+    for (int i = 0; i < 4; i++) begin
+      fill_data = fill_data | (fifo_data[i] & {512{pop_select[i]}});
+    end
+  end
 
   // Return four fill credits after the link rises, then one for each beat leaving the buffer
   logic [2:0] credits_owed;

@@ -118,7 +118,9 @@ module l1d_request #(
     end
   end
 
-  assign store_write = accept_store;
+  // Write the chosen entry's data for every accepted store, even one dropped for an empty mask.
+  // The entry is free whenever ready is high, and the mask stays off the slices' clock gates.
+  assign store_write = accept & op_store;
 
   // An entry counts as free for the next accept if it retires by then for certain
   always_comb begin
@@ -199,9 +201,11 @@ module l1d_request #(
   logic       load_slot1;
   logic [1:0] queue_next;
 
+  // Load the next slot for every accepted request and count it only if it is queued.
+  // A dropped request leaves fields behind the count, so the mask is kept off the load enables.
   assign count_after_issue = queue_count - {1'b0, head_go};
-  assign load_slot0 = accept_queue & (count_after_issue == 2'd0);
-  assign load_slot1 = accept_queue & (count_after_issue == 2'd1);
+  assign load_slot0 = accept & (count_after_issue == 2'd0);
+  assign load_slot1 = accept & (count_after_issue == 2'd1);
   assign queue_next = count_after_issue + {1'b0, accept_queue};
 
   always_ff @(posedge clk) begin

@@ -187,23 +187,53 @@ module l1d_tag_pipe #(
   logic [63:0] tag_word1;
   logic        tag_write;
   logic [1:0]  victim_way;
-  logic [31:0] tag_write_field;
-  logic [63:0] tag_write_mask;
 
   assign tag_read_enable = stall ? t_lookup : issue_lookup;
   assign tag_read_address = stall ? look_set : issue_set;
-  assign tag_write_field = {4'b0000, ^look_tag, look_tag};
-  assign tag_write_mask = victim_way[0] ? {32'hFFFF_FFFF, 32'h0000_0000} : {32'h0000_0000, 32'hFFFF_FFFF};
+
+  // Register the tag write at edge 2 and write the macro at the next edge, stalled or not.
+  // The victim choice then has the whole cycle, and the write mask is driven from a flop.
+  logic        write_valid;
+  logic        write_enable0;
+  logic        write_enable1;
+  logic [5:0]  write_set;
+  logic [1:0]  write_way;
+  logic [26:0] write_tag;
+  logic [31:0] write_field;
+  logic [63:0] write_mask;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+      write_enable0 <= 1'b0;
+      write_enable1 <= 1'b0;
+    end else begin
+      write_valid <= tag_write;
+      write_enable0 <= tag_write & ~victim_way[1];
+      write_enable1 <= tag_write & victim_way[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_write) begin
+      write_set <= look_set;
+      write_way <= victim_way;
+      write_tag <= look_tag;
+    end
+  end
+
+  assign write_field = {4'b0000, ^write_tag, write_tag};
+  assign write_mask = write_way[0] ? {32'hFFFF_FFFF, 32'h0000_0000} : {32'h0000_0000, 32'hFFFF_FFFF};
 
   l1d_tag_sram u_tag_sram0 (
     .clk           (clk),
     .read_enable   (tag_read_enable),
     .read_address  (tag_read_address),
     .read_data     (tag_word0),
-    .write_enable  (tag_write & ~victim_way[1]),
-    .write_address (look_set),
-    .write_data    ({tag_write_field, tag_write_field}),
-    .write_mask    (tag_write_mask),
+    .write_enable  (write_enable0),
+    .write_address (write_set),
+    .write_data    ({write_field, write_field}),
+    .write_mask    (write_mask),
     .test_enable   (test_enable)
   );
 
@@ -212,24 +242,42 @@ module l1d_tag_pipe #(
     .read_enable   (tag_read_enable),
     .read_address  (tag_read_address),
     .read_data     (tag_word1),
-    .write_enable  (tag_write & victim_way[1]),
-    .write_address (look_set),
-    .write_data    ({tag_write_field, tag_write_field}),
-    .write_mask    (tag_write_mask),
+    .write_enable  (write_enable1),
+    .write_address (write_set),
+    .write_data    ({write_field, write_field}),
+    .write_mask    (write_mask),
     .test_enable   (test_enable)
   );
 
-  // Keep the last tag write for the lookup that reads the old word at the same edge
-  logic [3:0]  bypass_way;
-  logic [26:0] bypass_tag;
+  // Keep the write before the pending one, which reached the macro at the edge of this read
+  logic        previous_valid;
+  logic [5:0]  previous_set;
+  logic [1:0]  previous_way;
+  logic [26:0] previous_tag;
 
   always_ff @(posedge clk) begin
-    if (reset) bypass_way <= 4'b0000;
-    else bypass_way <= {4{tag_write & (issue_set == look_set)}} & (4'b0001 << victim_way);
+    if (reset) previous_valid <= 1'b0;
+    else previous_valid <= write_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (tag_write) bypass_tag <= look_tag;
+    if (write_valid) begin
+      previous_set <= write_set;
+      previous_way <= write_way;
+      previous_tag <= write_tag;
+    end
+  end
+
+  // Bypass the last two tag writes, newest first, since neither is in the word just read
+  logic [3:0] bypass_newest;
+  logic [3:0] bypass_previous;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      bypass_newest[w] = write_valid & (write_set == look_set) & (write_way == 2'(w));
+      bypass_previous[w] = previous_valid & (previous_set == look_set) & (previous_way == 2'(w)) &
+                           ~bypass_newest[w];
+    end
   end
 
   // Keep valid, class and pseudo-LRU flops, clock-gated in groups of eight sets
@@ -316,17 +364,21 @@ module l1d_tag_pipe #(
   assign stored_parity = {tag_word1[59], tag_word1[27], tag_word0[59], tag_word0[27]};
   assign tag_spare_unused = {tag_word1[63:60], tag_word1[31:28], tag_word0[63:60], tag_word0[31:28]};
 
-  // Check the stored words and the bypassed tag apart, so that the bypass select is not ahead of the parity tree
-  logic bypass_equal;
+  // Check the stored words and the bypassed tags apart, so that the bypass select is not ahead of the parity tree
+  logic newest_equal;
+  logic previous_equal;
 
-  assign bypass_equal = bypass_tag == look_tag;
+  assign newest_equal = write_tag == look_tag;
+  assign previous_equal = previous_tag == look_tag;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       way_valid[w] = |valid_row[4*w +: 4];
-      parity_bad[w] = ~bypass_way[w] & (stored_parity[w] ^ (^stored_tag[w]));
+      parity_bad[w] = ~bypass_newest[w] & ~bypass_previous[w] & (stored_parity[w] ^ (^stored_tag[w]));
       parity_fault[w] = t_lookup & way_valid[w] & parity_bad[w];
-      tag_equal[w] = bypass_way[w] ? bypass_equal : (stored_tag[w] == look_tag);
+      if (bypass_newest[w]) tag_equal[w] = newest_equal;
+      else if (bypass_previous[w]) tag_equal[w] = previous_equal;
+      else tag_equal[w] = stored_tag[w] == look_tag;
       match[w] = tag_equal[w] & ~parity_bad[w] & way_valid[w];
     end
   end
