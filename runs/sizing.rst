@@ -6,13 +6,13 @@ The cell estimate of the block is 48,000. The parameter that moves area most is
 was synthesized flat at the slow corner with LVT, RVT and SLVT cells at each depth, with
 ``make BUILD=build/size_dN STORE_BUFFER_DEPTH=N synth``.
 
-=====  ======  ======  ======  =====  ===============================
+=====  ======  ======  ======  ======  ===============================
 Depth  Cells   Flops   SLVT    Macros  Distance from 48,000
-=====  ======  ======  ======  =====  ===============================
+=====  ======  ======  ======  ======  ===============================
 1      43,852  10,895  10.9%   10      -4,148
 2      52,990  12,132   9.8%   10      +4,990
 3      65,201  13,389   9.7%   10      +17,201
-=====  ======  ======  ======  =====  ===============================
+=====  ======  ======  ======  ======  ===============================
 
 Depth 1 comes nearest, so the block is built with ``STORE_BUFFER_DEPTH = 1``. No depth comes
 within 4,000 cells of the estimate. The design was neither padded nor cut to close the gap.

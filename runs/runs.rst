@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow on the full block. Slack is setup at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV, 35 ps uncertainty, scan flops in and ideal clocks; placed slack uses
+placement parasitics and routed-guide slack global-route parasitics. Hold, DRC and area after
+routing are not measured yet, since no run has reached clock-tree synthesis. Records of the runs
+that decided something are beside this table.
+
+==============  =====  ======  =========  ===========  ==========  ========  ====  =====  =================================
+Run             Depth  Stage   WNS (ps)   TNS (ns)     Hold        Overflow  DRC   Util   Record
+==============  =====  ======  =========  ===========  ==========  ========  ====  =====  =================================
+synth-d1/2/3    1-3    synth   n/a        n/a          n/a         n/a       n/a   n/a    `Store-buffer depth <sizing.rst>`_
+trial-d2        2      groute  -878       -2,168       not run     0         -     56.7%  `First placement <placement.rst>`_
+trial-d2-td     2      place   -291       -658         not run     -         -     55.4%  `First placement <placement.rst>`_
+ci-place-1      1      place   -606       -1,451       not run     -         -     52.4%  `First placement <placement.rst>`_
+ci-place-2      1      groute  -456       -134.6       not run     0         -     52.4%  `First placement <placement.rst>`_
+fix-1           1      place   -73.8      -0.16        not run     -         -     -      `Placed timing <placement_timing.rst>`_
+fix-2           1      place   -148.5     -3.56        not run     -         -     -      `Placed timing <placement_timing.rst>`_
+fix-3           1      place   +35.6      0.0          not run     -         -     -      `Placed timing <placement_timing.rst>`_
+==============  =====  ======  =========  ===========  ==========  ========  ====  =====  =================================
+
+Utilization counts cells, taps and macros over the core of 389.988 by 96.930 um. Placed
+slack of ci-place-2 was -242 ps (TNS -14.3 ns); the table gives its global-route figures.
