@@ -46,7 +46,7 @@ check.
 
 Open: setup timing at placement (see the table), clock trees, detailed routing, GDS, the hand-off
 views, the scan shift simulation, IR, DRC and LVS, and a whole sign-off run. RTL freeze has not
-been declared. `tb/pending` and `signoff/pending` list the checks that fail today.
+been declared. `signoff/pending` lists the checks that fail today, each with its figure.
 
 ## Using the repository
 
