@@ -18,13 +18,13 @@ trees, detailed routing, GDS and a whole sign-off run are still to come.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Load-hit throughput | at least 108.8 GB/s | 108.81 GB/s | bench `test=workload` | COMMIT_BENCH |
-| Load-hit latency | at most 5 cycles | 4 cycles | bench `test=workload` | COMMIT_BENCH |
-| Full-line store rate | 1 per 3 cycles at depth 1 | 3.00 cycles a line | bench `test=workload` | COMMIT_BENCH |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; coverage passes; 30 of 30 and 19 of 20 | `signoff --only lock,design,bench,mutants,coverage` | COMMIT_BENCH |
+| Load-hit throughput | at least 108.8 GB/s | 108.81 GB/s | bench `test=workload` | 809d1bb |
+| Load-hit latency | at most 5 cycles | 4 cycles | bench `test=workload` | 809d1bb |
+| Full-line store rate | 1 per 3 cycles at depth 1 | 3.00 cycles a line | bench `test=workload` | 809d1bb |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; coverage passes; 30 of 30 and 19 of 20 | `signoff --only lock,design,bench,mutants,coverage` | 809d1bb |
 | Cells | about 48,000 (estimate, locked ceiling 96,000) | 43,852 at the first synthesis, depth 1 | synth-d1 ([record](runs/sizing.rst)) | a9e3d95 |
 | SLVT share | at most 28% of cells | 10.9% (synthesis) | synth-d1 | a9e3d95 |
-| Setup at SS with OCV | 0 at sign-off; placed within 5% of the period (-59 ps) | PLACED_WNS | PLACED_RUN ([record](runs/placement.rst)) | COMMIT_PLACE |
+| Setup at SS with OCV | 0 at sign-off; placed within 5% of the period (-59 ps) | +35.6 ps, TNS 0 (placement, ideal clocks, no repair after placement) | fix-3 ([record](runs/placement.rst)) | 809d1bb |
 | Global-route overflow | 0 | 0 | ci-place-2 | 3a89af6 |
 | Utilization | 52% at RTL freeze | 52.4% (placed, trial outline) | ci-place-2 | 3a89af6 |
 | Constraints, exceptions, taps | `signoff --early` passes | passes (PARTIAL by design) | early on ci-place-2 | 3a89af6 |
@@ -44,7 +44,7 @@ throughput and latency figures, the sizing of `STORE_BUFFER_DEPTH`, the seven-la
 constraints for both modes, and the flow through placement and global route with its floorplan
 check.
 
-Open: setup timing at placement (see the table), clock trees, detailed routing, GDS, the hand-off
+Open: clock trees, detailed routing, GDS, the hand-off
 views, the scan shift simulation, IR, DRC and LVS, and a whole sign-off run. RTL freeze has not
 been declared. `signoff/pending` lists the checks that fail today, each with its figure.
 
