@@ -26,3 +26,6 @@ With one entry, back-to-back full-line stores run at one per three cycles (bench
 
 An earlier synthesis of the RTL as it stood during integration gave 45,021, 58,473 and 65,092
 cells for depths 1 to 3, and the same choice.
+
+After the timing fixes of commit 809d1bb, the same synthesis at depth 1 gives 42,351 cells
+(9.9% SLVT), in the CI run of that commit.
