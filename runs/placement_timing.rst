@@ -54,4 +54,8 @@ A shadow-tag monitor inside the block showed the difference in a scratch build, 
 not reach inside the block, so no bench test covers that level. The Murphi pipeline model still
 writes the tag at the hit edge with one bypass.
 
+The CI run of commit 809d1bb (ci-809d1bb) places without timing-driven placement, to keep CI near
+20 minutes, and gives -73.8 ps (TNS -0.16 ns) on the same path, 15 ps beyond the trial's target.
+Timing-driven placement, the default of ``make place``, gave +35.6 ps.
+
 Not run on these databases: global route, clock trees, hold.

@@ -18,6 +18,7 @@ ci-place-2      1      groute  -456       -134.6       not run     0         -  
 fix-1           1      place   -73.8      -0.16        not run     -         -     -      `Placed timing <placement_timing.rst>`_
 fix-2           1      place   -148.5     -3.56        not run     -         -     -      `Placed timing <placement_timing.rst>`_
 fix-3           1      place   +35.6      0.0          not run     -         -     -      `Placed timing <placement_timing.rst>`_
+ci-809d1bb      1      place   -73.8      -0.16        not run     -         -     -      `Placed timing <placement_timing.rst>`_
 ==============  =====  ======  =========  ===========  ==========  ========  ====  =====  =================================
 
 Utilization counts cells, taps and macros over the core of 389.988 by 96.930 um. Placed
