@@ -24,7 +24,7 @@ trees, detailed routing, GDS and a whole sign-off run are still to come.
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; coverage passes; 30 of 30 and 19 of 20 | `signoff --only lock,design,bench,mutants,coverage` | 809d1bb |
 | Cells | about 48,000 (estimate, locked ceiling 96,000) | 43,852 at the first synthesis, depth 1 | synth-d1 ([record](runs/sizing.rst)) | a9e3d95 |
 | SLVT share | at most 28% of cells | 10.9% (synthesis) | synth-d1 | a9e3d95 |
-| Setup at SS with OCV | 0 at sign-off; placed within 5% of the period (-59 ps) | +35.6 ps, TNS 0 (placement, ideal clocks, no repair after placement) | fix-3 ([record](runs/placement_timing.rst)) | 809d1bb |
+| Setup at SS with OCV | 0 at sign-off; placed within 5% of the period (-59 ps) | +35.6 ps, TNS 0 with timing-driven placement; -73.8 ps without it (CI) | fix-3, ci-809d1bb ([record](runs/placement_timing.rst)) | 809d1bb |
 | Global-route overflow | 0 | 0 | ci-place-2 | 3a89af6 |
 | Utilization | 52% at RTL freeze | 52.4% (placed, trial outline) | ci-place-2 | 3a89af6 |
 | Constraints, exceptions, taps | `signoff --early` passes | passes (PARTIAL by design) | early on ci-place-2 | 3a89af6 |
