@@ -652,17 +652,17 @@ You run both with ``make model``, which is not part of CI. It builds the checker
 ``gcc -O2 -mcx16`` in ``build/model/`` with 4 threads. It fails when a model finds an error, runs
 past 300 s, or cannot be built or run. It then builds one variant for each decided rule with that
 rule switched off, and fails unless every variant reports its own error. The whole target takes
-about 12 minutes, most of it in compiling the 15 checkers.
+about 11 minutes, most of it in compiling the 16 checkers.
 
 ========  ==========  ===========  ========  ========
 Model     State size  States       Time      Result
 ========  ==========  ===========  ========  ========
-messages  471 bits    12,340,216   127 s     no error
-pipeline  1,022 bits  5,843,696    109 s     no error
+messages  471 bits    12,340,216   120 s     no error
+pipeline  1,028 bits  6,018,726    110 s     no error
 ========  ==========  ===========  ========  ========
 
-The times are from one ``make model`` with 4 threads on a shared 15-core machine. On a quiet
-machine the pipeline model takes about 90 s.
+The times are from one ``make model`` with 4 threads on a shared 15-core machine. A run of the
+pipeline model alone took 126 s.
 
 Message model
 ~~~~~~~~~~~~~
@@ -770,9 +770,8 @@ the models let the other ways compare as usual. In each case the block does less
 allow: it holds no entry for the empty store, it has fewer ways to choose a victim from, and it
 takes no hit from a lookup with an error.
 
-The pipeline model writes a new tag into its table at edge 2 and bypasses that one write. The block
-writes its tag macro one edge later and bypasses the last two writes (rule 3), so every lookup
-compares against the same tags as in the model.
+The pipeline model, like the block, registers a new tag at edge 2, writes it into its table at the
+next edge even in a stall, and bypasses the last two writes, newest first (rule 3).
 
 The models also assume two things of the L2. It completes every write beat that it received before
 the link fell, ahead of any later request, and drops only the responses. It also keeps the order of
@@ -831,6 +830,11 @@ every L2 request.
      - Line Y misses and takes the way of line X at edge 2. A load of X in the next slot reads the
        old tag, takes it as a sector miss and claims the way that Y's miss owns.
      - ``tag_bypass.case``
+   * - Bypass of the last tag write only (rule 3)
+     - X is in way 0 and way 1 is free. A load of Y reads bad parity on way 0 and takes that way. A
+       load of X two slots later reads the set at the edge that writes Y's tag, takes the old tag
+       as a sector miss and claims the way that Y's miss owns.
+     - none yet
    * - Update only when every touched sector is valid (rule 4)
      - A store of byte 0 of sector 0 (valid) and all of sector 1 (invalid) skips its update, and a
        load of sector 0 hits the old byte.

@@ -17,6 +17,7 @@ pipeline SAME_LINE_WAIT=false load returns wrong data
 pipeline WATCH_OLDER_ENTRIES_ONLY=false deadlock
 pipeline COUNT_STAGED_LOADS=false,MISS_COUNT=2 no free miss register for a missing load
 pipeline TAG_BYPASS=false an installing miss register owns its way
+pipeline TAG_BYPASS_PREVIOUS=false an installing miss register owns its way
 pipeline UPDATE_PER_SECTOR=false load returns wrong data
 pipeline SKIP_PENDING_WAYS=false an installing miss register owns its way
 pipeline REGULAR_INSTALL_CLEARS_CLASS=false load returns data fetched before an acquire

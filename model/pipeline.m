@@ -20,6 +20,7 @@ const
   WATCH_OLDER_ENTRIES_ONLY: true;
   COUNT_STAGED_LOADS: true;
   TAG_BYPASS: true;
+  TAG_BYPASS_PREVIOUS: true;
   UPDATE_PER_SECTOR: true;
   SKIP_PENDING_WAYS: true;
   FILL_CHECKS_WAY: true;
@@ -156,11 +157,16 @@ var
   class: array[Way] of boolean;
   lru: Way;
   data: array[Way] of LineData;
-  bypass_valid: boolean;
-  bypass_way: Way;
-  bypass_tag: Line;
   fill_register: array[Sector] of SectorData;
   misses: array[Miss] of MissRegister;
+
+  -- tag write registers, the pending one and the one before it
+  write_valid: boolean;
+  write_way: Way;
+  write_tag: Line;
+  previous_valid: boolean;
+  previous_way: Way;
+  previous_tag: Line;
 
   -- L2 link
   outbound: array[0..OUTBOUND_DEPTH - 1] of Outbound;
@@ -247,11 +253,14 @@ begin
   return count;
 end;
 
--- A tag read in the cycle after a tag write takes the bypassed tag.
+-- A lookup takes the pending tag write, then the one written at the edge of its read.
 function TagMatches(slot: Slot; w: Way; line: Line): boolean;
 begin
-  if TAG_BYPASS & bypass_valid & bypass_way = w then
-    return bypass_tag = line;
+  if TAG_BYPASS & write_valid & write_way = w then
+    return write_tag = line;
+  end;
+  if TAG_BYPASS & TAG_BYPASS_PREVIOUS & previous_valid & previous_way = w then
+    return previous_tag = line;
   end;
   if isundefined(slot.tags[w]) then
     return false;
@@ -368,9 +377,12 @@ begin
     class[w] := false;
   end;
   lru := 0;
-  bypass_valid := false;
-  undefine bypass_way;
-  undefine bypass_tag;
+  write_valid := false;
+  undefine write_way;
+  undefine write_tag;
+  previous_valid := false;
+  undefine previous_way;
+  undefine previous_tag;
   undefine fill_register;
   for m: Miss do
     undefine misses[m];
@@ -444,15 +456,14 @@ end;
 
 -- edge 2: lookup, tables and miss registers
 
-procedure Lookup(var slot: Slot; error_way: WayChoice);
+procedure Lookup(var slot: Slot; error_way: WayChoice; var tag_write: boolean;
+                 var tag_way: Way; var tag_line: Line);
 var match: WayChoice;
     victim: WayChoice;
     chosen: Miss;
     item: Outbound;
-    tag_write: boolean;
     any_error: boolean;
 begin
-  tag_write := false;
   any_error := (error_way != NO_WAY);
   if any_error then
     ClearWay(error_way);
@@ -513,13 +524,12 @@ begin
           end;
         end;
         if victim != NO_WAY then
-          tags[victim] := slot.line;
           class[victim] := slot.constant;
           ClearWay(victim);
           lru := Other(victim);
-          bypass_way := victim;
-          bypass_tag := slot.line;
           tag_write := true;
+          tag_way := victim;
+          tag_line := slot.line;
           misses[chosen].install := true;
           misses[chosen].way := victim;
         end;
@@ -662,13 +672,6 @@ begin
   end;
 
   undefine slot.tags;
-  if tag_write then
-    bypass_valid := true;
-  else
-    bypass_valid := false;
-    undefine bypass_way;
-    undefine bypass_tag;
-  end;
 end;
 
 -- A slot with nothing left to do after edge 2 becomes a bubble.
@@ -1056,7 +1059,11 @@ var advance: boolean;
     accept: boolean;
     beat: FillBeat;
     next: Slot;
+    tag_write: boolean;
+    tag_way: Way;
+    tag_line: Line;
 begin
+  tag_write := false;
   -- Credits for the requests of the last cycle come back now.
   request_credits := request_credits + l2_credits_owed;
   l2_credits_owed := 0;
@@ -1099,14 +1106,10 @@ begin
       parity_errors := parity_errors + 1;
     end;
     if stage[2].busy then
-      Lookup(stage[2], error_way);
+      Lookup(stage[2], error_way, tag_write, tag_way, tag_line);
       if !LaterWork(stage[2]) then
         ClearSlot(stage[2]);
       end;
-    else
-      bypass_valid := false;
-      undefine bypass_way;
-      undefine bypass_tag;
     end;
     stage[1] := next;
   else
@@ -1114,9 +1117,29 @@ begin
     if stage[1].busy then
       stage[1].tags := tags;
     end;
-    bypass_valid := false;
-    undefine bypass_way;
-    undefine bypass_tag;
+  end;
+
+  -- Write the tag registered at the last edge 2, after this edge's read, even in a stall.
+  if write_valid then
+    tags[write_way] := write_tag;
+  end;
+  previous_valid := write_valid;
+  if write_valid then
+    previous_way := write_way;
+    previous_tag := write_tag;
+  else
+    undefine previous_way;
+    undefine previous_tag;
+  end;
+
+  -- register this edge's tag write
+  write_valid := tag_write;
+  if tag_write then
+    write_way := tag_way;
+    write_tag := tag_line;
+  else
+    undefine write_way;
+    undefine write_tag;
   end;
   stall := skid_busy;
 
@@ -1296,14 +1319,28 @@ end;
 
 -- properties
 
+-- A way holds the tag that is registered for it, ahead of the macro write.
+function HoldsLine(w: Way; line: Line): boolean;
+begin
+  if write_valid & write_way = w then
+    return write_tag = line;
+  end;
+  if isundefined(tags[w]) then
+    return false;
+  end;
+  return tags[w] = line;
+end;
+
 invariant "a line lives in one way"
   forall w: Way do
-    (w != Other(w) & !isundefined(tags[w]) & !isundefined(tags[Other(w)]))
-      -> !(tags[w] = tags[Other(w)] & HasValid(w) & HasValid(Other(w)))
+    forall l: Line do
+      (w != Other(w) & HasValid(w) & HasValid(Other(w)))
+        -> !(HoldsLine(w, l) & HoldsLine(Other(w), l))
+    end
   end;
 
 invariant "an installing miss register owns its way"
   forall m: Miss do
     (misses[m].busy & misses[m].install & !misses[m].stale)
-      -> (!isundefined(tags[misses[m].way]) & tags[misses[m].way] = misses[m].line)
+      -> HoldsLine(misses[m].way, misses[m].line)
   end;
