@@ -68,6 +68,7 @@ module l1d_request #(
   logic [3:0] touched;
   logic [3:0] covered;
   logic       accept_store;
+  logic       accept_defined;
   logic       accept_queue;
 
   always_comb begin
@@ -82,7 +83,8 @@ module l1d_request #(
   assign op_store = lsu_req_op == 3'd2;
   assign op_acquire = lsu_req_op == 3'd3;
   assign op_release = lsu_req_op == 3'd4;
-  assign accept_store = accept & op_store & (|touched);
+  assign accept_store = accept & op_store;
+  assign accept_defined = accept & (op_load | op_store | op_acquire | op_release);
   assign accept_queue = accept & (op_load | (op_store & (|touched)) | op_acquire | op_release);
 
   // Hold the state of each store-buffer entry
@@ -111,18 +113,19 @@ module l1d_request #(
     end
   end
 
-  // Allocate the entry chosen at the previous edge, which is free whenever ready is high
+  // Load the entry chosen at the previous edge, which is free whenever ready is high, on every
+  // accepted store. The mask check only sets its live bit, so it reaches no enable and an entry
+  // loaded by a store with an empty mask stays free.
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       allocate[e] = accept_store & (store_write_entry == 2'(e));
     end
   end
 
-  // Write the chosen entry's data for every accepted store, even one dropped for an empty mask.
-  // The entry is free whenever ready is high, and the mask stays off the slices' clock gates.
-  assign store_write = accept & op_store;
+  assign store_write = accept_store;
 
-  // An entry counts as free for the next accept if it retires by then for certain
+  // An entry counts as free for the next accept if it retires by then for certain. One loaded at
+  // this edge does not, even by a store with an empty mask, to keep the mask check off ready.
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       free_soon[e] = ~allocate[e] &
@@ -200,6 +203,7 @@ module l1d_request #(
   logic       load_slot0;
   logic       load_slot1;
   logic [1:0] queue_next;
+  logic [1:0] queue_bound;
 
   // Load the next slot for every accepted request and count it only if it is queued.
   // A dropped request leaves fields behind the count, so the mask is kept off the load enables.
@@ -207,6 +211,10 @@ module l1d_request #(
   assign load_slot0 = accept & (count_after_issue == 2'd0);
   assign load_slot1 = accept & (count_after_issue == 2'd1);
   assign queue_next = count_after_issue + {1'b0, accept_queue};
+
+  // Bound the count for ready as if a store with an empty mask were queued, to keep the mask
+  // check off ready. Ready can then fall for one cycle after such a store.
+  assign queue_bound = count_after_issue + {1'b0, accept_defined};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -283,7 +291,7 @@ module l1d_request #(
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
         if (allocate[e]) begin
-          entry_live[e] <= 1'b1;
+          entry_live[e] <= |touched;
           entry_cache_busy[e] <= 1'b1;
           entry_beats[e] <= {1'b0, |touched[1:0]} + {1'b0, |touched[3:2]};
           entry_update_ready[e] <= 1'b0;
@@ -334,7 +342,7 @@ module l1d_request #(
 
   always_ff @(posedge clk) begin
     if (reset) ready_q <= 1'b0;
-    else ready_q <= started & (queue_next != 2'd2) & (|free_soon) & (agent_count < COUNT_LIMIT);
+    else ready_q <= started & (queue_bound != 2'd2) & (|free_soon) & (agent_count < COUNT_LIMIT);
   end
 
   assign lsu_req_ready = ready_q & accept_enable;
@@ -343,7 +351,7 @@ module l1d_request #(
   always @(posedge clk) begin
     if (!reset) begin
       assert (!(accept_store && !(|(free_now & allocate)))) else $error("store accepted into a busy store-buffer entry");
-      assert (!(accept_queue && count_after_issue == 2'd2)) else $error("request accepted into a full queue");
+      assert (!(accept_defined && count_after_issue == 2'd2)) else $error("request accepted into a full queue");
     end
   end
 
