@@ -121,6 +121,12 @@ one store-buffer entry can each take a request, whatever its operation. It is a 
 with the second stage of the core reset synchronizer. The entry for the next store is chosen one
 cycle ahead, together with ready.
 
+The byte mask arrives with the south input delay, and its 128-bit OR is too slow to decide ready or
+any enable in the same cycle. Ready is therefore computed as if every accepted store took a queue
+entry and its store-buffer entry. The mask check reaches only data, among them the queue count and
+the entry's live bit. After a store with an empty mask, ready can be low for one cycle although both
+have room.
+
 =====  ===========  ==========================================================================
 Edge   Stage        Work
 =====  ===========  ==========================================================================
@@ -216,9 +222,9 @@ A hit sector that the mask covers completely is written at edge 3 of the same sl
 covered in part is read at edge 3 and merged in its tile into the entry's own sector data, and a
 later store-update slot writes it (rule 4 below). The entry keeps its original mask for the beats.
 Store misses do not allocate. The entry retires when its beats are sent and its cache update is
-done. A store with an empty mask is dropped at accept, like a reserved operation. It takes no entry,
-sends nothing and is not counted. Its data and mask are still written into the entry chosen for
-the next store, which stays free, so the mask's OR does not reach the store buffer's clock gates.
+done. Every accepted store loads the entry chosen for it, in the request stage and in every
+slice, and its entry becomes live only if its mask is not empty. A store with an empty mask
+therefore leaves the entry free and never enters the queue. It sends nothing and is not counted.
 
 The store rate follows from how long a full-line store holds its entry. Without contention its
 first beat is loaded into the link's output register at edge 2 and its second at edge 3, and its
