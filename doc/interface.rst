@@ -197,6 +197,8 @@ Request acceptance
 ``lsu_req_ready`` is high when the request queue (2 entries) and the store buffer can each take
 one more request, whatever its operation. It is low while the core domain is in reset and for a
 few cycles after (see `Resets`_), and while the unacknowledged stores are near the counter limit.
+It can also be low for one cycle after a store with an empty mask, since ready is decided before
+the mask is checked.
 
 Requests that meet
 ------------------
