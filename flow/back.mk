@@ -1,15 +1,18 @@
-# Layout through global route
+# Layout
 
 BACK := $(BUILD)/back
+FINAL ?= $(BUILD)/final
 KIT := $(BUILD)/kit
 BACK_NETLIST ?= $(BUILD)/synth/l1d.v
 BACK_SDC ?= constraints/l1d_func.sdc
+SHIFT_SDC ?= constraints/l1d_shift.sdc
 
 # Kit views
 TECH_LEF ?= $(KIT)/tech.lef
 CELL_LEFS ?= $(sort $(wildcard $(KIT)/cells/*.lef))
 MACRO_LEFS ?= $(KIT)/macros/fakeram_256x128.lef $(KIT)/macros/fakeregfile_64x64.lef
 LIB_FILES ?= $(shell cat $(KIT)/slow.libs 2>/dev/null)
+FAST_LIB_FILES ?= $(shell cat $(KIT)/fast.libs 2>/dev/null)
 TRACKS_TCL ?= $(KIT)/make_tracks.tcl
 RC_TCL ?= $(KIT)/setRC.tcl
 
@@ -32,14 +35,19 @@ define run_stage
 	  2>&1 | tee $(BACK)/logs/$(2).log
 endef
 
-.PHONY: floorplan pdn scan gplace place groute check-floorplan check-floorplan-bad back-clean FORCE
+.PHONY: floorplan pdn scan gplace place cts timing shift-hold groute route final check-floorplan check-floorplan-bad back-clean FORCE
 
 floorplan: $(BACK)/2_floorplan.odb
 pdn: $(BACK)/3_pdn.odb
 scan: $(BACK)/4_scan.odb
 gplace: $(BACK)/5_gplace.odb
 place: $(BACK)/6_placed.odb
-groute: $(BACK)/7_groute.odb
+cts: $(BACK)/7_cts.odb
+timing: $(BACK)/8_timing.odb
+shift-hold: $(BACK)/9_shift.odb
+groute: $(BACK)/10_groute.odb
+route: $(BACK)/11_route.odb
+final: $(FINAL)/l1d.odb
 
 # Track inputs by content, so a rewritten but equal file rebuilds nothing
 $(BACK)/inputs.md5: $(BACK_NETLIST) $(BACK_SDC) $(TECH_LEF) $(KIT)/slow.libs $(CELL_LEFS) $(MACRO_LEFS) $(LIB_FILES) \
@@ -69,9 +77,28 @@ $(BACK)/5_gplace.odb $(BACK)/chains.txt &: flow/place.tcl flow/scan_stitch.tcl $
 $(BACK)/6_placed.odb: flow/place.tcl $(BACK)/5_gplace.odb
 	$(call run_stage,flow/place.tcl,6_placed,PLACE_STEP=detail)
 
+# From the clock trees on, time both corners with propagated clocks
+TREE_ENV = FAST_LIB_FILES="$(FAST_LIB_FILES)" CLOCK_TREE_BUILT=1
+
+$(BACK)/7_cts.odb: flow/cts.tcl $(BACK)/6_placed.odb
+	$(call run_stage,flow/cts.tcl,7_cts,FAST_LIB_FILES="$(FAST_LIB_FILES)")
+
+$(BACK)/8_timing.odb: flow/timing.tcl flow/hold_delays.tcl $(BACK)/7_cts.odb
+	$(call run_stage,flow/timing.tcl,8_timing,$(TREE_ENV))
+
+$(BACK)/9_shift.odb: flow/shift_hold.tcl flow/hold_delays.tcl $(SHIFT_SDC) $(BACK)/8_timing.odb
+	$(call run_stage,flow/shift_hold.tcl,9_shift,$(TREE_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC))
+
 # Draw the pictures of this stage on a virtual display (package xvfb)
-$(BACK)/7_groute.odb: flow/groute.tcl $(BACK)/6_placed.odb
-	$(call run_stage,flow/groute.tcl,7_groute,,xvfb-run -a $(OPENROAD) -gui)
+$(BACK)/10_groute.odb: flow/groute.tcl $(BACK)/9_shift.odb
+	$(call run_stage,flow/groute.tcl,10_groute,$(TREE_ENV),xvfb-run -a $(OPENROAD) -gui)
+
+$(BACK)/11_route.odb: flow/route.tcl $(BACK)/10_groute.odb
+	$(call run_stage,flow/route.tcl,11_route,$(TREE_ENV))
+
+# Final database, DEF and netlist
+$(FINAL)/l1d.odb $(FINAL)/l1d.def $(FINAL)/l1d.v &: flow/final.tcl $(BACK)/11_route.odb
+	$(call run_stage,flow/final.tcl,12_final,FINAL_DIR=$(FINAL))
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(BACK)/6_placed.odb $(BACK)/chains.txt scripts/check_floorplan.tcl

@@ -3,9 +3,19 @@
 set back_dir $::env(BACK_DIR)
 set_thread_count $::env(THREADS)
 
-# Read the slow corner
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# Read the slow corner, and the fast one from the clock trees on
+if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # Global-route reserve by layer
@@ -35,6 +45,9 @@ proc captured {script} {
 
 # Read the constraints and stop on any that match nothing
 proc read_constraints {} {
+  if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+  }
   set log [captured {read_sdc $::env(SDC_FILE)}]
   if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $log message]} {
     error "constraints: $message"
@@ -105,6 +118,25 @@ proc check_macros {} {
     }
   }
   puts "macros: [llength $macros] fixed inside the core, on grid, without overlap"
+}
+
+# Report hold slack at every corner
+proc report_hold {name} {
+  set report $::back_dir/reports/${name}_hold.rpt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout net} -digits 1 > $report
+  report_worst_slack -min -digits 1 >> $report
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "%s: hold worst slack %.1f ps" $name $wns]
+}
+
+# Report clock skew and the worst slew, capacitance and fanout misses
+proc report_clocks_and_design {name} {
+  set report $::back_dir/reports/${name}_clocks.rpt
+  report_clock_skew -digits 1 > $report
+  report_clock_min_period >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  puts "$name: clock skew and design rules in $report"
 }
 
 # Report setup slack at the slow corner

@@ -1,7 +1,7 @@
 # Global route
 
 source [file join [file dirname [info script]] common.tcl]
-read_stage 6_placed
+read_stage 9_shift
 read_constraints
 set_routing
 set block [ord::get_db_block]
@@ -9,11 +9,19 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Route on M2 to M7 and keep the router's own overflow table
 set log [captured {
-  global_route -congestion_report_file $back_dir/reports/7_congestion.rpt -allow_congestion -verbose
+  global_route -congestion_report_file $back_dir/reports/10_congestion.rpt -allow_congestion -verbose
 }]
-set file [open $back_dir/reports/7_groute_overflow.rpt w]
+set file [open $back_dir/reports/10_groute_overflow.rpt w]
 puts $file $log
 close $file
+
+# Read the total overflow of the final congestion report
+set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log]
+if {[llength $totals] == 0} {
+  error "groute: no congestion report in the router's output"
+}
+set overflow [lindex $totals end]
+puts "10_groute: total overflow $overflow"
 
 # Count the routed nets that cross each data macro column, by layer
 # A net crosses a column where one of its guides on a horizontal layer spans the column's
@@ -51,7 +59,7 @@ foreach net [$block getNets] {
 }
 
 # Print the crossings against the tracks of each cut
-set report [open $back_dir/reports/7_column_crossings.rpt w]
+set report [open $back_dir/reports/10_column_crossings.rpt w]
 set core [$block getCoreArea]
 set line [format "%-16s %-5s %7s %7s %6s" column layer nets tracks use]
 puts $line
@@ -86,7 +94,8 @@ close $report
 
 # Report timing on the routed parasitics estimate
 estimate_parasitics -global_routing
-report_setup 7_groute
+report_setup 10_groute
+report_hold 10_groute
 
 # Save the placement and congestion pictures, and the congestion map by region
 # The stage runs on a virtual display for this.
@@ -104,10 +113,10 @@ save_image -area $area -width 2400 $back_dir/placed.png
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing rebuild
 save_image -area $area -width 2400 $back_dir/congestion.png
-gui::dump_heatmap Routing $back_dir/reports/7_congestion.csv
+gui::dump_heatmap Routing $back_dir/reports/10_congestion.csv
 
 # Print the highest routing usage over each data macro column
-set map [open $back_dir/reports/7_congestion.csv]
+set map [open $back_dir/reports/10_congestion.csv]
 gets $map
 set worst {}
 while {[gets $map line] >= 0} {
@@ -128,4 +137,9 @@ foreach column $columns {
   incr index
 }
 
-write_stage 7_groute
+# Keep an overflowing route apart, so that detailed routing never starts from it
+if {$overflow > 0} {
+  write_db $back_dir/10_groute_overflow.odb
+  error "groute: total overflow $overflow, written to 10_groute_overflow.odb"
+}
+write_stage 10_groute

@@ -1,0 +1,33 @@
+# Timing repair after the clock trees
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold_delays.tcl]
+read_stage 7_cts
+read_constraints
+set_routing
+set_max_fanout 40 [current_design]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+estimate_parasitics -placement
+report_setup 8_before
+report_hold 8_before
+
+# Repair setup, then hold at both corners
+# The SRAM inputs need 50 ps of hold at every corner, since their views are typical only. The
+# margin covers the spread between placement estimates and extracted wires.
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+insert_hold_delays HB1xp67_ASAP7_75t_R 12 80 8
+repair_timing -hold -hold_margin 12 -max_buffer_percent 30 -verbose
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+
+estimate_parasitics -placement
+check_constraints
+report_clocks_and_design 8_timing
+report_setup 8_timing
+report_hold 8_timing
+write_stage 8_timing
