@@ -9,5 +9,8 @@ all: place
 
 include flow/front.mk
 include flow/back.mk
+include flow/final.mk
+include flow/scan.mk
+include flow/signoff.mk
 include tb/bench.mk
 include model/model.mk
