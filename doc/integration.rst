@@ -1,8 +1,8 @@
 Integration of the L1 data cache
 ================================
 
-``l1d`` is a flat strip with an aspect ratio of 4:1, about 390 by 97 um at the trial outline. The
-outline is fixed at RTL freeze, and the LEF view gives the final one. You place the block unchanged
+``l1d`` is a flat strip of 385.776 by 96.390 um (4:1), fixed at RTL freeze. The LEF view gives the
+outline and the pins. You place the block unchanged
 between the load-store unit (LSU) on its south edge and the vector register file (VRF) on its north
 edge. The L2 link enters on the east short edge, and the APB, clocks, resets and scan on the west
 short edge. Ports and registers are described in *Interface of the L1 data cache*.

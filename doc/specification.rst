@@ -461,10 +461,10 @@ merge and skid registers and the valid flops by set group.
 Floorplan
 ---------
 
-The core is a strip with an aspect ratio of 4:1, about 390 by 97 um at the trial, between the LSU
-on the south edge and the VRF on the north edge. The L2 link enters on the east edge, and the APB,
-clocks, resets and scan on the west edge. From west to east the strip holds the following regions.
-The x ranges are those of the trial outline, measured from the core's west edge.
+The die is a strip of 385.776 by 96.390 um (4:1), with a core of 383.616 by 94.230 um, between
+the LSU on the south edge and the VRF on the north edge. The L2 link enters on the east edge, and
+the APB, clocks, resets and scan on the west edge. From west to east the strip holds the following
+regions. The x ranges are measured from the core's west edge.
 
 ===================  ======  ==========  ===============================================
 Region               Width   x (um)      Contents
@@ -477,7 +477,7 @@ Control column       40 um   166 to 206  Request stage, both tag macros stacked,
                                          class and pseudo-LRU flops, miss registers.
 Tile for sector 1    77 um   206 to 283  As tile 0.
 Tile for sector 3    77 um   283 to 360  As tile 0.
-East end             30 um   360 to 390  L2 link registers, fill FIFO, credit counters,
+East end             23.6 um 360 to 384  L2 link registers, fill FIFO, credit counters,
                                          scope unit.
 ===================  ======  ==========  ===============================================
 
@@ -492,7 +492,7 @@ write data above it and address and control at the top. The macros are flipped t
 that read data leaves near the VRF edge and write data enters near the LSU edge. The west macro of
 a tile is therefore placed R180 and the east one MX. Macros of neighboring tiles stand back to back,
 2 um apart, with a placement blockage in the gap. The macros are centered vertically, which leaves
-bands of rows about 6.5 um high above and below them.
+bands of rows about 5.1 um high above and below them.
 
 Routing across the macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,13 +506,13 @@ column. A vertical cut through a macro column then offers the following tracks.
 =====  ============================  =========  ========
 Layer  Free height                   Pitch      Tracks
 =====  ============================  =========  ========
-M6     97 um (full height)           0.064 um   1,515
-M4     13 um (two bands of 6.5 um)   0.048 um   270
-M2     13 um (two bands of 6.5 um)   0.036 um   360
+M6     94.2 um (full height)         0.064 um   1,472
+M4     10.2 um (two bands of 5.1 um) 0.048 um   212
+M2     10.2 um (two bands of 5.1 um) 0.036 um   283
 =====  ============================  =========  ========
 
-The 2,145 tracks carry the 1,190 wires at 55% use, and M6 alone still holds them with a 10% track
-reserve (1,364 tracks). During planning a global route of a reduced netlist on this floorplan
+The 1,967 tracks carry the 1,190 wires at 61% use, and M6 alone still holds them with a 10% track
+reserve (1,325 tracks). During planning a global route of a reduced netlist on this floorplan
 overflowed at these columns with the platform's 25% reserve, so the global route stage prints the
 routed crossings against the tracks of every cut, and the first global route of the real netlist
 is judged at the eastern columns before anything else.
@@ -556,25 +556,31 @@ above, against a limit of 3%. The figure that counts is the one from the first r
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline is fixed at RTL freeze so that cells, taps and macros fill 52% of the core. The
-planned area gives the trial outline.
+The outline was fixed at RTL freeze so that cells, taps and macros fill 52% of the core at the
+start of placement, with the netlist after the scan swap and before any cell that layout adds.
+The taps follow the core's area (one per well every 25 um of row), so they are counted as a share
+of the core.
 
 ==================================================  ===========
 Item                                                Area (um2)
 ==================================================  ===========
-13,500 scan flops, fill registers included          4,900
-34,500 other cells                                  3,100
-8 data macros (16.72 x 84 um) and 2 tag macros      11,704
+41,532 cells after the scan swap                    6,836.1
+8 data macros (16.72 x 84 um) and 2 tag macros      11,704.0
 (8.36 x 28 um)
-Total at synthesis                                  19,704
-Core at 52% (about 389 by 97 um at 4:1)             37,900
-Hold cells added in layout (5,000 to 6,500 cells)   about 700
+Taps, 0.70% of the core                             252.0
+Core needed at 52%: 18,540.1 / (0.52 - 0.0070)      36,139
 ==================================================  ===========
 
-The hold cells come on top of the synthesized count. The macros' 50 ps hold time holds at the fast
-corner too, because their views are typical only, so each of about 1,300 flop-driven macro inputs
-needs a delay cell, and scan shift needs about 3,400 more. They raise the utilization to about 54%,
-and the placement density must leave room for them.
+A die of 4:1 with a 1.08 um margin on every side needs a core width of 4H + 6.48 um for a core
+height of H, so H = 94.25 um. Rounded down to 349 rows of 0.27 um and to 7,104 sites of 0.054 um,
+the core is 383.616 by 94.230 um (36,148 um2) and the die 385.776 by 96.390 um. The placed
+utilization at the start is then 51.99% (run rtl-freeze, database ``4_scan``). The tile and
+control widths stay as planned, and the east end takes the 23.6 um that remain.
+
+Clock trees, timing repair and hold cells come on top. The macros' 50 ps hold time holds at the
+fast corner too, because their views are typical only, so most flop-driven macro inputs need a
+delay cell, and so do scan links between flops on different branches of the clock tree. The
+utilization at the end of the flow is given by the sign-off run.
 
 Timing budgets
 --------------

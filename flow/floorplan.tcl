@@ -3,8 +3,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Strip outline, set at RTL freeze for 52% utilization
-set core_width 390.0
-set core_height 97.0
+set core_width 383.6
+set core_height 94.25
 set core_margin 1.08
 
 # Regions from west to east, the east end takes the rest
