@@ -1,6 +1,11 @@
 # Seven-layer ASAP7 set-up
 
 set removed_layers {M8 M9 V7 V8}
+
+# V9 and the pad layer lie above M9. Without M8 and M9 they would sit straight on M7, and the
+# detailed router crashes in track assignment on a cut layer above M7 that has no via, so they
+# go as well.
+set stranded_layers {V9 Pad}
 set vt_flavors {LVT RVT SLVT}
 set corners {SS slow TT typical FF fast}
 set macros {fakeram_256x128 fakeregfile_64x64}
@@ -58,13 +63,14 @@ proc block_layers {body} {
 }
 
 proc drop_block {kind name body} {
-    global removed_layers
+    global removed_layers stranded_layers
+    set dropped [concat $removed_layers $stranded_layers]
     if {$kind eq "LAYER"} {
-        return [expr {$name in $removed_layers}]
+        return [expr {$name in $dropped}]
     }
     if {$kind in {VIA VIARULE}} {
         foreach layer [block_layers $body] {
-            if {$layer in $removed_layers} {
+            if {$layer in $dropped} {
                 return 1
             }
         }
@@ -73,12 +79,13 @@ proc drop_block {kind name body} {
 }
 
 proc removed_words_in {text} {
-    global removed_layers
+    global removed_layers stranded_layers
+    set dropped [concat $removed_layers $stranded_layers]
     set found {}
     foreach line [split $text "\n"] {
         regsub {#.*} $line {} line
         foreach word [regexp -all -inline {[A-Za-z0-9_]+} $line] {
-            if {$word in $removed_layers && $word ni $found} {
+            if {$word in $dropped && $word ni $found} {
                 lappend found $word
             }
         }
@@ -177,7 +184,7 @@ proc build {platform kit} {
 
 # Compare the written set-up with the kit's
 proc check {platform kit} {
-    global removed_layers
+    global removed_layers stranded_layers
     set failures {}
 
     foreach file {tech.lef setRC.tcl make_tracks.tcl} {
@@ -217,7 +224,7 @@ proc check {platform kit} {
         }
         exit 1
     }
-    puts "kit check: PASS no [join $removed_layers /] in $kit, $kept other LEF blocks unchanged"
+    puts "kit check: PASS no [join [concat $removed_layers $stranded_layers] /] in $kit, $kept other LEF blocks unchanged"
 }
 
 lassign $argv command platform kit
