@@ -90,11 +90,14 @@ $(BACK)/9_shift.odb: flow/shift_hold.tcl flow/hold_delays.tcl $(SHIFT_SDC) $(BAC
 	$(call run_stage,flow/shift_hold.tcl,9_shift,$(TREE_ENV) SHIFT_SDC_FILE=$(SHIFT_SDC))
 
 # Draw the pictures of this stage on a virtual display (package xvfb)
-$(BACK)/10_groute.odb: flow/groute.tcl $(BACK)/9_shift.odb
+$(BACK)/10_groute.odb: flow/groute.tcl flow/hold_delays.tcl $(BACK)/9_shift.odb
 	$(call run_stage,flow/groute.tcl,10_groute,$(TREE_ENV),xvfb-run -a $(OPENROAD) -gui)
 
+# Detailed routing takes most of the flow's time, so it runs on more threads, pinned as well
+ROUTE_THREADS ?= 8
+
 $(BACK)/11_route.odb: flow/route.tcl $(BACK)/10_groute.odb
-	$(call run_stage,flow/route.tcl,11_route,$(TREE_ENV))
+	$(call run_stage,flow/route.tcl,11_route,$(TREE_ENV) THREADS=$(ROUTE_THREADS))
 
 # Final database, DEF and netlist
 $(FINAL)/l1d.odb $(FINAL)/l1d.def $(FINAL)/l1d.v &: flow/final.tcl $(BACK)/11_route.odb

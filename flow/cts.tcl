@@ -4,7 +4,16 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage 6_placed
 read_constraints
 set_routing
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 estimate_parasitics -placement
+
+# Buffer scan_en into a tree
+# Both modes hold scan_en constant, and repair_design leaves a constant net alone, so its 12,000
+# scan-enable pins would stay on one wire. It is released for this one repair.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 40 [current_design]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Build both trees from low-threshold buffers
 # Clock wires are estimated on M5, whose 19 ohm/um is nearer the tree's layers than the
@@ -17,8 +26,7 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
-# Legalize the clock buffers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+# Legalize the clock and scan-enable buffers
 detailed_placement
 check_placement -verbose
 

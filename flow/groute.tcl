@@ -1,9 +1,23 @@
 # Global route
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold_delays.tcl]
 read_stage 9_shift
 read_constraints
 set_routing
+
+# Repair slew on the scan-enable tree and at the macros' clock gates
+# scan_en is constant in both modes, so it is released for this repair as in the clock-tree
+# stage. The ICGx1 ahead of each macro drives the macro's clock pin with 380 ps of slew at the
+# slow corner, so clock gates may be upsized here (but never added).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF*}
+set_max_fanout 40 [current_design]
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -91,6 +105,21 @@ foreach column $columns {
   incr index
 }
 close $report
+
+# Repair setup and hold on the global-route parasitics
+# Placement estimates missed long detours and the clock wires on real layers, so setup lost up
+# to 160 ps and the east fill inputs lost hold here. Only the changed nets are routed again.
+estimate_parasitics -global_routing
+report_setup 10_before
+report_hold 10_before
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+insert_hold_delays HB1xp67_ASAP7_75t_R 8 80 4 global_routing
+repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $back_dir/reports/10_congestion_incremental.rpt
 
 # Report timing on the routed parasitics estimate
 estimate_parasitics -global_routing
