@@ -7,8 +7,6 @@ set_routing
 
 # Route on M2 to M7 along the global guides
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $back_dir/reports/11_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
