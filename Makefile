@@ -10,6 +10,7 @@ all: place
 include flow/front.mk
 include flow/back.mk
 include flow/final.mk
+include flow/views.mk
 include flow/scan.mk
 include flow/signoff.mk
 include tb/bench.mk
