@@ -115,12 +115,18 @@ Metal stack
 
 The block uses the seven-layer stack M1 to M7. Signals route on M2 to M7, and the power grid
 shares them. Nothing is drawn on M8, M9, V7 or V8. The stack has no layer above the block's grid,
-so keep chip wiring out of the outline.
+so keep chip wiring out of the outline. The technology set-up also leaves out V9 and the pad
+layer, which would otherwise sit directly on M7. The detailed router stops with a crash on a cut
+layer above M7 that has no via, so your own set-up for the chip needs the same cut.
 
 Hand-off views
 --------------
 
-The Makefile builds the following views from the final routed database.
+The Makefile builds the following views from the final routed database (``make gds views``, into
+``build/final`` and ``build/views``). Liberty and SPEF come for the slow, typical and fast
+corners. Each Liberty view is written in a session with only its own corner loaded, and from
+constraints without input drivers, so that no arc counts the clock port's driver. The SPEF files of
+the three corners are equal, because the kit has one set of extraction rules.
 
 ===========  ================================================================================
 View         Contents

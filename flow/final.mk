@@ -38,3 +38,15 @@ check-layers-bad: $(FINAL_GDS) $(FINAL_DEF) scripts/check_layers.py tests/cases/
 	grep -q "^FAIL M8: 1 shape in the GDS" $(FINAL_DIR)/logs/check_layers_bad.log
 	grep -q "^FAIL M8: 1 wire in the DEF" $(FINAL_DIR)/logs/check_layers_bad.log
 	@echo "check_layers failed on the M8 box and the M8 wire, as it must"
+
+# Draw the routed layout on a virtual display (package xvfb)
+PICTURE ?= $(FINAL_DIR)/routed.png
+PICTURE_WIDTH ?= 1600
+
+.PHONY: picture
+
+picture: $(PICTURE)
+
+$(PICTURE): $(FINAL_DIR)/l1d.odb scripts/layout_picture.tcl
+	PICTURE_DB=$< PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) xvfb-run -a $(OPENROAD) -gui -no_init -no_splash \
+	  -exit scripts/layout_picture.tcl
