@@ -13,6 +13,10 @@ foreach flavour {L R SL} {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $fillers
+
+# Connect the fill cells' supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
