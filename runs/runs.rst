@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow on the full block. Slack is setup at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV, 35 ps uncertainty, scan flops in and ideal clocks; placed slack uses
-placement parasitics and routed-guide slack global-route parasitics. Hold, DRC and area after
-routing are not measured yet, since no run has reached clock-tree synthesis. Records of the runs
-that decided something are beside this table.
+0.63 V, 100 C) with 5% OCV, 35 ps uncertainty and scan flops in. Up to placement the clocks are
+ideal; from the clock trees on they are propagated and hold is the worst of the slow and fast
+corners. Placed slack uses placement parasitics, global-route slack global-route parasitics, and
+sign-off slack the extracted ones. Records of the runs that decided something are beside this
+table.
 
 ==============  =====  ======  =========  ===========  ==========  ========  ====  =====  =================================
 Run             Depth  Stage   WNS (ps)   TNS (ns)     Hold        Overflow  DRC   Util   Record
@@ -19,7 +20,14 @@ fix-1           1      place   -73.8      -0.16        not run     -         -  
 fix-2           1      place   -148.5     -3.56        not run     -         -     -      `Placed timing <placement_timing.rst>`_
 fix-3           1      place   +35.6      0.0          not run     -         -     -      `Placed timing <placement_timing.rst>`_
 ci-809d1bb      1      place   -73.8      -0.16        not run     -         -     -      `Placed timing <placement_timing.rst>`_
+rtl-fix         1      place   +52.4      0.0          not run     -         -     49.8%  `First pass <first_pass.rst>`_
+rtl-fix-nt      1      place   -35.8      -0.22        not run     -         -     49.8%  `First pass <first_pass.rst>`_
+dev-trial       1      groute  -184.8     -4.27        -70.9       0         -     -      `First pass <first_pass.rst>`_
+rtl-freeze      1      place   +47.2      0.0          not run     -         -     52.0%  `First pass <first_pass.rst>`_
+rtl-freeze      1      timing  -13.2      -0.04        +9.7        -         -     -      `First pass <first_pass.rst>`_
+rtl-freeze      1      groute  -91.3      -0.30        -34.1       0         -     -      `First pass <first_pass.rst>`_
 ==============  =====  ======  =========  ===========  ==========  ========  ====  =====  =================================
 
-Utilization counts cells, taps and macros over the core of 389.988 by 96.930 um. Placed
+Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up to rtl-fix,
+383.616 by 94.230 um from rtl-freeze on (after the scan swap, before layout adds cells). Placed
 slack of ci-place-2 was -242 ps (TNS -14.3 ns); the table gives its global-route figures.

@@ -4,10 +4,14 @@ include = ["signoff/l1d.limits.toml", "signoff/l1d.feedpoints.toml"]
 design = "design.json"
 patience = 4
 
+# The final layout's folder; -D final=FOLDER judges another build of it
+[vars]
+final = "build/final"
+
 [files]
 synth = "build/synth/l1d.v"
-odb = "build/final/l1d.odb"
-gds = "build/final/l1d.gds"
+odb = "$final/l1d.odb"
+gds = "$final/l1d.gds"
 
 # Seven-layer stack, written at build time from the installed kit
 [platform]
