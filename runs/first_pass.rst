@@ -159,7 +159,17 @@ power, ir          not measured, since the workload fails on the final netlist a
 rtl                fail: 898 of 9,774 registers differ and 1,220 have no partner
 slack              fail: setup -64.4 ps, output setup -23.7 ps, hold -29.2 ps at FF
 electrical         fail: 921 pins over the 320 ps slew limit at SS
+clocks             fail: port registers up to 74.8 ps from the mean arrival at SS (limit 58.8);
+                   clock-pin slew 101 ps at TT on 21 fill-buffer flops (limit 60)
+sdc, constrained,  pass; 50,010 timed endpoints, 14 exceptions covering 168 endpoints
+exceptions, goals
+record             runs/signoff.csv written (17 figures)
 =================  ==========================================================================
+
+The run took 62 minutes with ``-j 10``. Its verdict line read FAIL rather than OPEN also because
+the pending list of that commit still held rows for checks that now pass (each of those checks
+printed only "nothing fails under the pending row"); the list has since been cut to the real
+misses. Cell area after layout is 8,931.9 um2, so cells, taps and macros fill 57.8% of the core.
 
 =====================  ===========================================================
 Own check              Result in rtl-freeze
@@ -190,6 +200,9 @@ Causes and next fixes:
   at the fast corner. Both sit behind the east input delay on the fill buffer's gated clocks.
 * electrical: slew after detailed routing was never repaired. The next pass repairs design rules
   on the routed parasitics by ECO.
+* clocks: the fill buffer's gated branches in the east end arrive late against the mean of the
+  port registers, and their leaf buffers drive too much for the 60 ps slew limit at TT. Both
+  follow from the same coarse balance of gated and free branches as the hold cells.
 
 The layout of rtl-freeze was built by the scripts of commit 03d0436, with the detailed route read
 back on the corrected technology as described above.

@@ -26,8 +26,13 @@ dev-trial       1      groute  -184.8     -4.27        -70.9       0         -  
 rtl-freeze      1      place   +47.2      0.0          not run     -         -     52.0%  `First pass <first_pass.rst>`_
 rtl-freeze      1      timing  -13.2      -0.04        +9.7        -         -     -      `First pass <first_pass.rst>`_
 rtl-freeze      1      groute  -91.3      -0.30        -34.1       0         -     -      `First pass <first_pass.rst>`_
+rtl-freeze      1      signoff -64.4      -0.25        -29.2       0         0     57.8%  `First pass <first_pass.rst>`_
+rtl-freeze-eco  1      eco     -          -            -           -         279   -      `First pass <first_pass.rst>`_
 ==============  =====  ======  =========  ===========  ==========  ========  ====  =====  =================================
 
 Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up to rtl-fix,
 383.616 by 94.230 um from rtl-freeze on (after the scan swap, before layout adds cells). Placed
 slack of ci-place-2 was -242 ps (TNS -14.3 ns); the table gives its global-route figures.
+
+``signoff.csv`` beside this table is written by ``signoff run signoff/l1d.toml --record`` (run
+rtl-freeze) and holds the main figures that the sign-off check ``record`` compares later runs with.

@@ -33,6 +33,9 @@ go in as ECOs. The block is placed flat as one level, so there is no hierarchy t
 | Setup at SS with OCV, routed | 0 | -64.4 ps (6 clock-gate enables), output -23.7 ps | rtl-freeze, sign-off | 03d0436 |
 | Hold at FF and SS, routed | 0 | -29.2 ps at FF (114 endpoints), -2.3 ps at SS | rtl-freeze, sign-off | 03d0436 |
 | Slew, capacitance, fanout | Liberty and SDC limits | 921 pins over 320 ps at SS | rtl-freeze, sign-off | 03d0436 |
+| Port-register skew | within 5% of the period (58.8 ps) of the mean, every corner | 74.8 ps at SS, 61.8 ps at FF | rtl-freeze, sign-off | 03d0436 |
+| Clock-pin slew at TT | at most 60 ps | 101 ps on 21 fill-buffer flops | rtl-freeze, sign-off | 03d0436 |
+| Utilization after layout | (52% at the start) | 57.8% | rtl-freeze, sign-off | 03d0436 |
 | SLVT share | at most 28% of cells | 4.0% (2,736 of 68,521) | rtl-freeze, `make slvt-share` | 03d0436 |
 | Cells after layout | (estimate 48,000 at synthesis) | 68,521, of which about 19,000 hold delay cells | rtl-freeze | 03d0436 |
 | Routing, antennas, DRC, LVS | clean | no router marker; pass | rtl-freeze, sign-off | 03d0436 |
