@@ -206,3 +206,8 @@ Causes and next fixes:
 
 The layout of rtl-freeze was built by the scripts of commit 03d0436, with the detailed route read
 back on the corrected technology as described above.
+
+``make views`` then built the hand-off views from the routed database of rtl-freeze: the abstract
+LEF (572,601 bytes), SPEF for the three corners (124 MB each, equal, from the kit's one set of
+extraction rules), a timing model per corner and the netlist. The views were not checked against
+the layout by any tool.
