@@ -577,6 +577,14 @@ loads and from the legalizer's moves of tree buffers that fall on macros, not fr
 ``apb_clk`` reaches 50 registers in the west end and is built by the stock tree builder with two
 levels of ``BUFx8``.
 
+On the routed block the tree clocks some port registers (registers that meet a data port
+or ``core_rst_n`` through logic) more than 45 ps before the mean arrival of all port
+registers of ``core_clk`` at the slow corner, among them the core reset synchronizer. The second
+round of the routed ECO stage (``flow/eco.tcl``) puts up to three ``BUFx2`` in front of the clock
+pins of each such group on one leaf net, until the group's mean lies within 20 ps of the mean,
+and then repairs and routes the changed nets. Port registers are to stay within 5% of the period
+(58.8 ps) of that mean, so that the port budgets below hold at every register.
+
 Clock figures
 ~~~~~~~~~~~~~
 

@@ -106,13 +106,19 @@ $(BACK)/11_route.odb: flow/route.tcl $(BACK)/10_groute.odb
 	$(call run_stage,flow/route.tcl,11_route,$(TREE_ENV) THREADS=$(ROUTE_THREADS))
 
 # Repair slew and timing on the extracted routed layout, and route the changes
-# Each routed database is extracted and timed in a session of its own, before and after.
+# Each routed database is extracted and timed in a session of its own. The first round routes
+# every net but the clock nets again; the second and third repair on the last extraction and
+# route only the nets that they change.
 RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ECO_ENV = $(TREE_ENV) RCX_RULES=$(RCX_RULES)
 
 $(BACK)/12_eco.odb: flow/eco.tcl $(BACK)/11_route.odb $(RCX_RULES)
 	$(call run_stage,flow/eco.tcl,12_eco_before,$(ECO_ENV) ECO_STEP=extract ECO_DB=11_route ECO_REPORT=12_eco_before)
-	$(call run_stage,flow/eco.tcl,12_eco,$(ECO_ENV) ECO_STEP=repair THREADS=$(ROUTE_THREADS))
+	$(call run_stage,flow/eco.tcl,12_eco_1,$(ECO_ENV) ECO_STEP=repair THREADS=$(ROUTE_THREADS))
+	$(call run_stage,flow/eco.tcl,12_eco_1_after,$(ECO_ENV) ECO_STEP=extract ECO_DB=12_eco_1 ECO_REPORT=12_eco_1_after)
+	$(call run_stage,flow/eco.tcl,12_eco_2,$(ECO_ENV) ECO_STEP=polish ECO_FROM=12_eco_1 ECO_TO=12_eco_2 THREADS=$(ROUTE_THREADS))
+	$(call run_stage,flow/eco.tcl,12_eco_2_after,$(ECO_ENV) ECO_STEP=extract ECO_DB=12_eco_2 ECO_REPORT=12_eco_2_after)
+	$(call run_stage,flow/eco.tcl,12_eco,$(ECO_ENV) ECO_STEP=polish ECO_FROM=12_eco_2 ECO_TO=12_eco THREADS=$(ROUTE_THREADS))
 	$(call run_stage,flow/eco.tcl,12_eco_after,$(ECO_ENV) ECO_STEP=extract ECO_DB=12_eco ECO_REPORT=12_eco_after) \
 	  || { rm -f $@; exit 1; }
 

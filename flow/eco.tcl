@@ -50,6 +50,236 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Record every cell's master and place, and the pins of every net
+proc record_layout {} {
+  set block [ord::get_db_block]
+  set ::placed {}
+  foreach inst [$block getInsts] {
+    dict set ::placed [$inst getName] [placed_as $inst]
+  }
+  set ::connected {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::connected [$net getName] [net_pins $net]
+    }
+  }
+}
+
+# Repair slew and capacitance with the scan-enable tree released
+# Without a parasitics source repair_design times changed nets without wires (EST-0027), and
+# with the routing source it stops on nets whose stored guides miss pins (RSZ-0074). Changed
+# nets are therefore estimated from placement, and every other net keeps its extracted
+# parasitics. The first round's new route left nine pins up to 52 ps over the 320 ps limit with a
+# 10% margin alone, so the limit is also held 10% lower in this session.
+proc repair_slew {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF*}
+  set_max_fanout 40 [current_design]
+  set_max_transition 288 [current_design]
+  est::set_parasitics_src placement
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  puts "eco: design rules repaired"
+}
+
+# Buffer each net still over the slew limit at its driver
+# These nets are routed well beyond their Steiner length, so repair_design judges them within
+# the limit. A net driven from a port is left to repair_design.
+proc buffer_slew_drivers {report} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffered {}
+  foreach pin [slew_pins slow $report] {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getSigType] eq "CLOCK" || [dict exists $buffered [$net getName]]} {
+      continue
+    }
+    set found 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+      }
+    }
+    if {!$found} {
+      continue
+    }
+    dict set buffered [$net getName] 1
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew_buffer -net_name eco_slew_net
+  }
+  puts "eco: [dict size $buffered] nets buffered at their drivers"
+}
+
+# Delay the clock of port registers that the tree clocks early
+# Sign-off holds every port register of core_clk within 58.8 ps of the mean arrival, and counts
+# the core reset synchronizer among them, since core_rst_n reaches it. The tree gives those
+# flops no leaf of their own, so they can sit 60 to 70 ps before the mean at SS. Each group of
+# port registers more than 45 ps before the mean on one clock net gets up to three BUFx2 in
+# front of its clock pins, until its mean lies within 20 ps of the mean of all port registers.
+# The slow corner sets the figure.
+proc delay_early_port_registers {} {
+  set inputs [get_ports -quiet {lsu_* vrf_* l2_* apb_* core_rst_n} -filter "direction == input"]
+  set outputs [get_ports -quiet {lsu_* vrf_* l2_* apb_*} -filter "direction == output"]
+  set core_pins {}
+  foreach pin [get_pins -quiet [all_registers -clock core_clk -clock_pins]] {
+    dict set core_pins [get_full_name $pin] 1
+  }
+  set clock_pins {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to $outputs -startpoints_only -flat]] {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set clock_pin [get_full_name [get_cells -of_objects $pin]]/CLK
+    if {[dict exists $core_pins $clock_pin]} {
+      dict set clock_pins $clock_pin [get_property [get_pins $clock_pin] arrival_max_rise]
+    }
+  }
+  set values [dict values $clock_pins]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "eco: %d port registers of core_clk, mean clock arrival %.1f ps" [llength $values] $mean]
+
+  # Group the early clock pins by their net
+  set groups {}
+  dict for {pin arrival} $clock_pins {
+    if {$arrival < $mean - 45.0} {
+      dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+  }
+  dict for {net_name pins} $groups {
+    for {set count 1} {$count <= 3} {incr count} {
+      insert_buffer -load_pins [get_pins $pins] -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name eco_port_clock_buffer -net_name eco_port_clock_net
+      set sum 0.0
+      foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+      }
+      set group_mean [expr {$sum / [llength $pins]}]
+      if {$group_mean >= $mean - 20.0} {
+        break
+      }
+    }
+    puts [format "eco: %d early port registers on %s, %d buffers, now %.1f ps from the mean" \
+      [llength $pins] $net_name [expr {min($count, 3)}] [expr {$group_mean - $mean}]]
+  }
+}
+
+# Legalize the new and resized cells alone
+proc legalize_changed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::placed $name] && [lindex [dict get $::placed $name] 0] eq [[$inst getMaster] getName]
+          && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  check_macros
+}
+
+# Every net whose pins changed or moved since record_layout, as a dictionary of name to net
+proc changed_nets {} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::placed $name] && [dict get $::placed $name] eq [placed_as $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $::connected $name] || [dict get $::connected $name] ne [net_pins $net])} {
+      dict set touched $name $net
+    }
+  }
+  puts "eco: [dict size $touched] nets changed"
+  return $touched
+}
+
+# Route the named nets globally, and no others
+# global_route -start_incremental and -end_incremental routed none of the changed nets on a
+# routed database (zero demand), and left the new nets without guides, so the changed nets are
+# named to the router instead. Every other net keeps its guides.
+proc route_globally {touched report} {
+  dict for {name net} $touched {
+    grt::add_net_to_route $net
+  }
+  global_route -congestion_report_file $report
+}
+
+# Stop on a net that the detailed router could not see
+proc check_guides {} {
+  set unguided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    error "eco: $unguided nets have neither wires nor guides"
+  }
+}
+
+# Route in detail, and stop on an unrouted net or any router marker
+# Fill comes in the final stage, so the rows are left open here. A failed database is kept for
+# inspection.
+proc route_in_detail {name} {
+  set drc_report $::back_dir/reports/${name}_drc.rpt
+  file delete $drc_report
+  # DRT-1231 (a pin without an access point) can stop the router on a routed net beside a
+  # change. That net's wire is then removed too and the route is started again, at most three
+  # times.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set code [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} result]
+    set log [utl::teeStringEnd]
+    if {!$code} {
+      break
+    }
+    if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+      error $result
+    }
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: the router stopped on $pin, which the database does not hold"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    puts "eco: route stopped on $pin, net [$net getName] unrouted and routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {![file exists $drc_report]} {
+    error "eco: the router wrote no marker report"
+  }
+  set markers [regexp -all {violation type:} [exec cat $drc_report]]
+  puts "eco: $markers router markers"
+  if {![design_is_routed -verbose] || $markers > 0} {
+    write_db $::back_dir/${name}_failed.odb
+    error "eco: unrouted nets or $markers router markers left, written to ${name}_failed.odb"
+  }
+  check_antennas -report_file $::back_dir/reports/${name}_antennas.rpt
+}
+
 set step $::env(ECO_STEP)
 if {$step eq "extract"} {
   # Extract a routed database and time it
@@ -81,32 +311,8 @@ if {$step eq "extract"} {
   set_routing
   set block [ord::get_db_block]
 
-  # Record every cell and the pins of every net
-  set placed {}
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [placed_as $inst]
-  }
-  set connected {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set connected [$net getName] [net_pins $net]
-    }
-  }
-
-  # Repair slew and capacitance, with the scan-enable tree released
-  # Without a parasitics source repair_design times changed nets without wires (EST-0027), and
-  # with the routing source it stops on nets whose stored guides miss pins (RSZ-0074). Changed
-  # nets are therefore estimated from placement. The block is routed again from its guides
-  # afterwards, which left nine pins up to 52 ps over the 320 ps limit with a 10% margin alone,
-  # so the limit is also held 10% lower in this session.
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF*}
-  set_max_fanout 40 [current_design]
-  set_max_transition 288 [current_design]
-  est::set_parasitics_src placement
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10
-  set_case_analysis 0 [get_ports scan_en]
-  puts "eco: design rules repaired"
+  record_layout
+  repair_slew
 
   # Upsize the clock gates of the macros
   # repair_design leaves clock nets alone, and each ICGx1 drives its macro's 25 fF clock pin with
@@ -124,132 +330,77 @@ if {$step eq "extract"} {
     }
   }
 
-  # Buffer each net still over the slew limit at its driver
-  # These nets are routed well beyond their Steiner length, so repair_design judges them within
-  # the limit. A net driven from a port is left to repair_design.
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set buffered {}
-  foreach pin [slew_pins slow $back_dir/reports/12_eco_left_slow_slew.rpt] {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    set net [[$inst findITerm $pin_name] getNet]
-    if {[$net getSigType] eq "CLOCK" || [dict exists $buffered [$net getName]]} {
-      continue
-    }
-    set found 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-      }
-    }
-    if {!$found} {
-      continue
-    }
-    dict set buffered [$net getName] 1
-    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_slew_buffer -net_name eco_slew_net
-  }
-  puts "eco: [dict size $buffered] nets buffered at their drivers"
+  buffer_slew_drivers $back_dir/reports/12_eco_1_left_slow_slew.rpt
 
   # Repair setup, then hold at both corners
   # Buffer removal would take out the buffers that were just added for slew. The new route moved
   # hold at FF by up to 10 ps, which the hold margin covers.
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 15 -max_buffer_percent 30
-  report_eco 12_eco_repaired
+  report_eco 12_eco_1_repaired
 
-  # Legalize the new and resized cells alone
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
-          && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  check_macros
+  legalize_changed
+  set touched [changed_nets]
+  route_globally $touched $back_dir/reports/12_eco_1_congestion.rpt
 
-  # Collect every net whose pins changed or moved
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [placed_as $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net])} {
-      dict set touched $name $net
-    }
-  }
-  puts "eco: [dict size $touched] nets changed"
-
-  # Route the changed nets globally, and no others
-  # global_route -start_incremental and -end_incremental routed none of the changed nets on this
-  # routed database (zero demand), and left the new nets without guides, so the changed nets are
-  # named to the router instead. Every other net keeps its guides.
-  dict for {name net} $touched {
-    grt::add_net_to_route $net
-  }
-  global_route -congestion_report_file $back_dir/reports/12_eco_congestion.rpt
-
-  # Unroute every signal net, and keep the guides
+  # Unroute every signal net but the unchanged clock nets, and keep the guides
   # With only the changed nets unrouted, detailed routing stopped in its third iteration with
   # DRT-1231 on the scan input of a flop that no change had touched. Its first iteration already
   # worked over most of the block (75 CPU minutes, against 107 for every net from its guide).
+  # The clock nets keep their wires, so that the new route leaves the tree's arrivals as they
+  # were when the repair timed them.
   set unrouted 0
+  set kept 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+  puts "eco: $unrouted nets unrouted, $kept clock nets keep their wires"
+  check_guides
+  route_in_detail 12_eco_1
+  write_stage 12_eco_1
+
+} elseif {$step eq "polish"} {
+  # Another round on the extraction of the last
+  # The first round judged its changed nets by placement estimates, and its new route moved the
+  # slack of some paths by up to 100 ps. Each further round repairs on the last route's
+  # extraction, where every unchanged net has its real wires, and routes only the nets that it
+  # changes.
+  set from $::env(ECO_FROM)
+  set to $::env(ECO_TO)
+  read_stage $from
+  foreach corner {slow fast} {
+    read_spef -corner $corner $eco_dir/$from.spef
+  }
+  read_constraints
+  set_routing
+  record_layout
+  delay_early_port_registers
+  repair_slew
+  buffer_slew_drivers $back_dir/reports/${to}_left_slow_slew.rpt
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  report_eco ${to}_repaired
+  legalize_changed
+  set touched [changed_nets]
+
+  # Unroute the changed nets alone and route them
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr unrouted
     }
   }
-  puts "eco: $unrouted nets unrouted"
-
-  # Stop on a net that the detailed router could not see
-  set unguided 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0
-          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unguided
-    }
-  }
-  if {$unguided > 0} {
-    error "eco: $unguided nets have neither wires nor guides"
-  }
-
-  # Route every net in detail
-  # Fill comes in the final stage, so the rows are left open here.
-  set drc_report $back_dir/reports/12_eco_drc.rpt
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-
-  # Stop on an unrouted net or any router marker, and keep the database for inspection
-  if {![file exists $drc_report]} {
-    error "eco: the router wrote no marker report"
-  }
-  set markers [regexp -all {violation type:} [exec cat $drc_report]]
-  puts "eco: $markers router markers"
-  if {![design_is_routed -verbose] || $markers > 0} {
-    write_db $back_dir/12_eco_failed.odb
-    error "eco: unrouted nets or $markers router markers left, written to 12_eco_failed.odb"
-  }
-  check_antennas -report_file $back_dir/reports/12_eco_antennas.rpt
-  write_stage 12_eco
+  route_globally $touched $back_dir/reports/${to}_congestion.rpt
+  check_guides
+  route_in_detail $to
+  write_stage $to
 
 } else {
   error "eco: unknown step $step"
