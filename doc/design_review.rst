@@ -461,3 +461,17 @@ test or run that covers it.
      - The specification gives a table of every grid layer in die coordinates, the feed columns
        that land over macros, and the runs.
      - Read against the routed database of run release-1 with the grid redrawn.
+   * - R53
+     - Clock trees, port-register delay in the routed ECO stage. A south input register moved from
+       60 to 20 ps before the mean needs about 40 ps more hold on its input at SS, and so does a
+       scan link from an undelayed neighbor on the same leaf. The paragraph said only that the
+       changed nets were routed, claimed that the port budgets then held at every register, and
+       gave no figure at FF, no fanout of the new buffers and no per-register limit.
+     - medium
+     - The specification states that each round repairs hold at SS and FF on every path, scan
+       inputs included, after the buffers go in; gives the depth (ten to twelve cells), the fanout
+       of a ``BUFx2`` (16), the per-register limit at every corner and the mean taken again each
+       round; and says why the reset synchronizer's first stage may move apart from the second.
+       The claim about the port budgets is withdrawn.
+     - Run closure-3: the stage's hold figures after each round, and sign-off's clocks and timing
+       checks on the final database.

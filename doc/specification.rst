@@ -542,15 +542,16 @@ and the macros by query.
      - A clock gate or a leaf buffer at the center of its group of at most 16 sinks within a
        box of 20 um half-perimeter.
 
-Every sink is therefore nine cells from the pin. A clock gate of the RTL drives up to 576
-registers spread over as much as 270 um of the strip, so the flow splits it after placement: the
-gate's sinks are cut at the median of the longer side until each group is small and compact
-enough, and every group gets its own copy of the gate, with the same enable and test enable,
-placed at the group's center. The free registers are grouped the same way, each group behind a
-leaf buffer. Gated and free registers then sit at the same depth, one leaf driver below the tree,
-and a gate's clock runs only about 40 ps ahead of its registers' clock, which leaves its enable
-nearly the whole cycle. Each macro's clock pin is the only sink of its gate, which is placed at
-the pin, so the macros hang on the register tree at the register depth.
+Every sink is therefore nine cells from the pin, until the routed ECO stage delays early port
+registers (below). A clock gate of the RTL drives up to 576 registers spread over as much as 270 um
+of the strip, so the flow splits it after placement: the gate's sinks are cut at the median of the
+longer side until each group is small and compact enough, and every group gets its own copy of the
+gate, with the same enable and test enable, placed at the group's center. The free registers are
+grouped the same way, each group behind a leaf buffer. Gated and free registers then sit at the
+same depth, one leaf driver below the tree, and a gate's clock runs only about 40 ps ahead of its
+registers' clock, which leaves its enable nearly the whole cycle. Each macro's clock pin is the
+only sink of its gate, which is placed at the pin, so the macros hang on the register tree at the
+register depth.
 
 The flow estimates clock wires with the resistance of M5 (19.3 ohm/um), the slowest of the clock
 layers M4 to M7. On one path of run tree-dev at the slow corner, to a fill FIFO register near the
@@ -578,12 +579,21 @@ loads and from the legalizer's moves of tree buffers that fall on macros, not fr
 levels of ``BUFx8``.
 
 On the routed block the tree clocks some port registers (registers that meet a data port
-or ``core_rst_n`` through logic) more than 45 ps before the mean arrival of all port
-registers of ``core_clk`` at the slow corner, among them the core reset synchronizer. The second
-round of the routed ECO stage (``flow/eco.tcl``) puts up to three ``BUFx2`` in front of the clock
-pins of each such group on one leaf net, until the group's mean lies within 20 ps of the mean,
-and then repairs and routes the changed nets. Port registers are to stay within 5% of the period
-(58.8 ps) of that mean, so that the port budgets below hold at every register.
+or ``core_rst_n`` through logic) more than 45 ps before the mean arrival of all port registers of
+``core_clk`` at the slow corner, among them the core reset synchronizer. The second and third
+rounds of the routed ECO stage (``flow/eco.tcl``) put up to three ``BUFx2`` in front of the
+clock pins of each such group on one leaf net, until the group's mean lies within 20 ps of the
+mean. Those sinks are then ten to twelve cells from the pin, and one ``BUFx2`` drives at most 16
+clock pins. Each round then repairs hold at SS and FF on every path, scan inputs included, since
+a delayed register needs more hold on its inputs, repairs setup, and routes the changed nets. The
+mean is taken again in each round, and the limit of 5% of the period (58.8 ps) applies to each
+port register at every corner on the final database. A register that arrives late cannot be
+moved this way.
+
+The core reset synchronizer's first stage can be delayed apart from the second, which takes at
+most 60 ps from the 1,176 ps that the second stage's flop has to resolve; ``core_rst_n`` is
+asynchronous, so the delay gains nothing on its input, and it is made only to keep the first
+stage within the port-register limit.
 
 Clock figures
 ~~~~~~~~~~~~~

@@ -82,10 +82,12 @@ proc repair_slew {} {
   puts "eco: design rules repaired"
 }
 
-# Buffer each net still over the slew limit at its driver
+# Buffer each net still over the slew limit
 # These nets are routed well beyond their Steiner length, so repair_design judges them within
-# the limit. A net driven from a port is left to repair_design.
-proc buffer_slew_drivers {report} {
+# the limit. A buffer at the driver leaves a long wire behind it: a 125 um wire from a BUFx4 still
+# read 416 ps. Where the loads' center lies more than 50 um from the driver, the buffer goes
+# halfway there. A net driven from a port is left to repair_design.
+proc buffer_slew_nets {report} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set buffered {}
@@ -97,20 +99,36 @@ proc buffer_slew_drivers {report} {
       continue
     }
     set found 0
+    set loads 0
+    set load_x 0.0
+    set load_y 0.0
     foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] placed x y
       if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found x y
+        lassign [list $placed $x $y] found driver_x driver_y
+      } elseif {$placed} {
+        incr loads
+        set load_x [expr {$load_x + $x}]
+        set load_y [expr {$load_y + $y}]
       }
     }
-    if {!$found} {
+    if {!$found || $loads == 0} {
       continue
+    }
+    set x $driver_x
+    set y $driver_y
+    set center_x [expr {$load_x / $loads}]
+    set center_y [expr {$load_y / $loads}]
+    if {abs($center_x - $driver_x) + abs($center_y - $driver_y) > 50 * $dbu} {
+      set x [expr {($driver_x + $center_x) / 2}]
+      set y [expr {($driver_y + $center_y) / 2}]
     }
     dict set buffered [$net getName] 1
     insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_slew_buffer -net_name eco_slew_net
   }
-  puts "eco: [dict size $buffered] nets buffered at their drivers"
+  puts "eco: [dict size $buffered] nets buffered"
 }
 
 # Delay the clock of port registers that the tree clocks early
@@ -330,7 +348,7 @@ if {$step eq "extract"} {
     }
   }
 
-  buffer_slew_drivers $back_dir/reports/12_eco_1_left_slow_slew.rpt
+  buffer_slew_nets $back_dir/reports/12_eco_1_left_slow_slew.rpt
 
   # Repair setup, then hold at both corners
   # Buffer removal would take out the buffers that were just added for slew. The new route moved
@@ -384,8 +402,10 @@ if {$step eq "extract"} {
   record_layout
   delay_early_port_registers
   repair_slew
-  buffer_slew_drivers $back_dir/reports/${to}_left_slow_slew.rpt
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+  buffer_slew_nets $back_dir/reports/${to}_left_slow_slew.rpt
+  # The routes of the changed nets moved setup by up to 35 ps from the estimate in these rounds,
+  # so setup is repaired with a wider margin here.
+  repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5
   report_eco ${to}_repaired
   legalize_changed
