@@ -231,6 +231,63 @@ proc changed_nets {} {
   return $touched
 }
 
+# Nets of the cells beside the changed ones
+# With only the changed nets unrouted, the detailed router stopped on the pin of an unchanged
+# neighbor (DRT-1231, no access point), and a second route in the same session then left 390
+# markers. The nets of every cell within 2 um of a new, moved or resized cell, in its row and the
+# rows next to it, are routed again as well.
+proc neighbor_nets {touched} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set bin [expr {5 * $dbu}]
+  set reach [expr {2 * $dbu}]
+  set row [expr {round(0.27 * $dbu)}]
+  set cells {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend cells [expr {[$box yMin] / $row}],[expr {[$box xMin] / $bin}] $inst
+    set name [$inst getName]
+    if {![dict exists $::placed $name] || [dict get $::placed $name] ne [placed_as $inst]} {
+      lappend changed $inst
+    }
+  }
+  set added 0
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $row}]
+    set y1 [expr {[$box yMax] + $row}]
+    for {set r [expr {$y0 / $row - 1}]} {$r <= $y1 / $row} {incr r} {
+      for {set b [expr {$x0 / $bin - 1}]} {$b <= $x1 / $bin} {incr b} {
+        if {![dict exists $cells $r,$b]} {
+          continue
+        }
+        foreach other [dict get $cells $r,$b] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0
+                || [$other_box yMin] > $y1} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+              dict set touched [$net getName] $net
+              incr added
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "eco: $added nets of neighboring cells added, [dict size $touched] to route"
+  return $touched
+}
+
 # Route the named nets globally, and no others
 # global_route -start_incremental and -end_incremental routed none of the changed nets on a
 # routed database (zero demand), and left the new nets without guides, so the changed nets are
@@ -262,30 +319,7 @@ proc check_guides {} {
 proc route_in_detail {name} {
   set drc_report $::back_dir/reports/${name}_drc.rpt
   file delete $drc_report
-  # DRT-1231 (a pin without an access point) can stop the router on a routed net beside a
-  # change. That net's wire is then removed too and the route is started again, at most three
-  # times.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set code [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} result]
-    set log [utl::teeStringEnd]
-    if {!$code} {
-      break
-    }
-    if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-      error $result
-    }
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: the router stopped on $pin, which the database does not hold"
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    puts "eco: route stopped on $pin, net [$net getName] unrouted and routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
   if {![file exists $drc_report]} {
     error "eco: the router wrote no marker report"
   }
@@ -409,9 +443,9 @@ if {$step eq "extract"} {
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5
   report_eco ${to}_repaired
   legalize_changed
-  set touched [changed_nets]
+  set touched [neighbor_nets [changed_nets]]
 
-  # Unroute the changed nets alone and route them
+  # Unroute the changed nets and their neighbors' and route them
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
