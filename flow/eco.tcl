@@ -187,17 +187,33 @@ proc delay_early_port_registers {} {
 }
 
 # Legalize the new and resized cells alone
-proc legalize_changed {} {
+# In the later rounds a new cell placed against an unchanged flop left the flop's scan-enable pin
+# without an access point (DRT-1231), whatever was unrouted around it, so there each new or
+# resized cell keeps one free site on either side.
+proc legalize_changed {{padding 0}} {
   set locked {}
+  set free {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $::placed $name] && [lindex [dict get $::placed $name] 0] eq [[$inst getMaster] getName]
-          && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $::placed $name] && [lindex [dict get $::placed $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } else {
+      lappend free $name
     }
   }
+  if {$padding && [llength $free] > 0} {
+    set cells [get_cells -quiet $free]
+    puts "eco: [llength $cells] of [llength $free] new or resized cells padded by $padding site"
+    set_placement_padding -instances $cells -left $padding -right $padding
+  }
   detailed_placement
+  if {$padding && [llength $free] > 0} {
+    set_placement_padding -instances $cells -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -442,7 +458,7 @@ if {$step eq "extract"} {
   repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5
   report_eco ${to}_repaired
-  legalize_changed
+  legalize_changed 1
   set touched [neighbor_nets [changed_nets]]
 
   # Unroute the changed nets and their neighbors' and route them
