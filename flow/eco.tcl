@@ -469,8 +469,20 @@ if {$step eq "extract"} {
   }
   route_globally $touched $back_dir/reports/${to}_congestion.rpt
   check_guides
-  route_in_detail $to
-  write_stage $to
+
+  # Keep the last database if the router finds a pin without an access point
+  # In trial eco-trial the third round stopped on DRT-1231 at a scan-enable pin of an unchanged
+  # flop, with the nets of every cell within 2 um unrouted and a free site beside each new cell,
+  # and a second route in the same session stuck at 390 markers. Such a round is dropped.
+  if {[catch {route_in_detail $to} message]} {
+    if {![string match "*DRT-1231*" $message]} {
+      error $message
+    }
+    puts "eco: $to stopped on DRT-1231 and is dropped; $from stands as $to"
+    file copy -force $back_dir/$from.odb $back_dir/$to.odb
+  } else {
+    write_stage $to
+  }
 
 } else {
   error "eco: unknown step $step"
