@@ -480,6 +480,7 @@ if {$step eq "extract"} {
     }
     puts "eco: $to stopped on DRT-1231 and is dropped; $from stands as $to"
     file copy -force $back_dir/$from.odb $back_dir/$to.odb
+    file mtime $back_dir/$to.odb [clock seconds]
   } else {
     write_stage $to
   }
