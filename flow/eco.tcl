@@ -187,33 +187,17 @@ proc delay_early_port_registers {} {
 }
 
 # Legalize the new and resized cells alone
-# In the later rounds a new cell placed against an unchanged flop left the flop's scan-enable pin
-# without an access point (DRT-1231), whatever was unrouted around it, so there each new or
-# resized cell keeps one free site on either side.
-proc legalize_changed {{padding 0}} {
+proc legalize_changed {} {
   set locked {}
-  set free {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    if {[dict exists $::placed $name] && [lindex [dict get $::placed $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $::placed $name] && [lindex [dict get $::placed $name] 0] eq [[$inst getMaster] getName]
+          && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
-    } else {
-      lappend free $name
     }
   }
-  if {$padding && [llength $free] > 0} {
-    set cells [get_cells -quiet $free]
-    puts "eco: [llength $cells] of [llength $free] new or resized cells padded by $padding site"
-    set_placement_padding -instances $cells -left $padding -right $padding
-  }
   detailed_placement
-  if {$padding && [llength $free] > 0} {
-    set_placement_padding -instances $cells -left 0 -right 0
-  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -244,63 +228,6 @@ proc changed_nets {} {
     }
   }
   puts "eco: [dict size $touched] nets changed"
-  return $touched
-}
-
-# Nets of the cells beside the changed ones
-# With only the changed nets unrouted, the detailed router stopped on the pin of an unchanged
-# neighbor (DRT-1231, no access point), and a second route in the same session then left 390
-# markers. The nets of every cell within 2 um of a new, moved or resized cell, in its row and the
-# rows next to it, are routed again as well.
-proc neighbor_nets {touched} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set bin [expr {5 * $dbu}]
-  set reach [expr {2 * $dbu}]
-  set row [expr {round(0.27 * $dbu)}]
-  set cells {}
-  set changed {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend cells [expr {[$box yMin] / $row}],[expr {[$box xMin] / $bin}] $inst
-    set name [$inst getName]
-    if {![dict exists $::placed $name] || [dict get $::placed $name] ne [placed_as $inst]} {
-      lappend changed $inst
-    }
-  }
-  set added 0
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - $row}]
-    set y1 [expr {[$box yMax] + $row}]
-    for {set r [expr {$y0 / $row - 1}]} {$r <= $y1 / $row} {incr r} {
-      for {set b [expr {$x0 / $bin - 1}]} {$b <= $x1 / $bin} {incr b} {
-        if {![dict exists $cells $r,$b]} {
-          continue
-        }
-        foreach other [dict get $cells $r,$b] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0
-                || [$other_box yMin] > $y1} {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-              dict set touched [$net getName] $net
-              incr added
-            }
-          }
-        }
-      }
-    }
-  }
-  puts "eco: $added nets of neighboring cells added, [dict size $touched] to route"
   return $touched
 }
 
@@ -458,10 +385,10 @@ if {$step eq "extract"} {
   repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5
   report_eco ${to}_repaired
-  legalize_changed 1
-  set touched [neighbor_nets [changed_nets]]
+  legalize_changed
+  set touched [changed_nets]
 
-  # Unroute the changed nets and their neighbors' and route them
+  # Unroute the changed nets alone and route them
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -472,8 +399,9 @@ if {$step eq "extract"} {
 
   # Keep the last database if the router finds a pin without an access point
   # In trial eco-trial the third round stopped on DRT-1231 at a scan-enable pin of an unchanged
-  # flop, with the nets of every cell within 2 um unrouted and a free site beside each new cell,
-  # and a second route in the same session stuck at 390 markers. Such a round is dropped.
+  # flop, also with the nets of every cell within 2 um unrouted and with a free site beside each
+  # new cell, and a second route in the same session stuck at 390 markers. Such a round is
+  # dropped.
   if {[catch {route_in_detail $to} message]} {
     if {![string match "*DRT-1231*" $message]} {
       error $message
