@@ -473,5 +473,5 @@ test or run that covers it.
        of a ``BUFx2`` (16), the per-register limit at every corner and the mean taken again each
        round; and says why the reset synchronizer's first stage may move apart from the second.
        The claim about the port budgets is withdrawn.
-     - Run closure-3: the stage's hold figures after each round, and sign-off's clocks and timing
-       checks on the final database.
+     - Trial eco-trial: sign-off's clocks check (no port register over the limit at SS, TT or
+       FF) and hold met at every corner in both modes on its final database.

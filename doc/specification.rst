@@ -588,7 +588,9 @@ clock pins. Each round then repairs hold at SS and FF on every path, scan inputs
 a delayed register needs more hold on its inputs, repairs setup, and routes the changed nets. The
 mean is taken again in each round, and the limit of 5% of the period (58.8 ps) applies to each
 port register at every corner on the final database. A register that arrives late cannot be
-moved this way.
+moved this way. On the final database of trial eco-trial the port registers lie within 48.7 ps
+of the mean at SS, 38.7 ps at TT and 33.5 ps at FF, against 67.4, 53.8 and 48.2 ps in release 1.0
+without the delay.
 
 The core reset synchronizer's first stage can be delayed apart from the second, which takes at
 most 60 ps from the 1,176 ps that the second stage's flop has to resolve; ``core_rst_n`` is

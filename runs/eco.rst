@@ -142,11 +142,74 @@ clock arrives through the east half of the H-tree, whose top branch took 120.5 p
 route of every net then moved the slack by up to 100 ps on the east-edge inputs. The stage does
 not yet converge for setup.
 
+Later rounds
+------------
+
+From commit 347100f the stage runs up to three rounds, each on the extraction of the last:
+
+1. The first round is the repair above, except that the clock nets whose pins did not change keep
+   their wires, and the nets still over the slew limit after ``repair_design`` get a ``BUFx4``
+   halfway to their loads' center where that lies more than 50 um from the driver (commit
+   19516fe), instead of at the driver.
+2. The second and third rounds read the last database with its SPEF, delay the clock of early
+   port registers (see the specification, Clock trees), repair slew, setup with a 25 ps margin
+   (10 ps before commit 19516fe) and hold with a 10 ps margin, legalize the new and resized
+   cells, and route again only the nets that changed.
+3. A later round that the detailed router stops with DRT-1231 is dropped, and the last database
+   stands (commit 1cd17b8).
+
+Run closure-3 ran the later rounds of commit 2a2c6aa, which also routed again the nets of every
+cell within 2 um of a changed cell and kept a free site beside each new cell (commits bd29a8f and
+e0be662). Neither kept DRT-1231 away in eco-trial, and the neighbors' nets included the leaf
+clock nets of the flops beside each change: in closure-3's second round their new route moved the
+mean port-register arrival from 529.3 to 548.6 ps, and hold at FF fell to -45.3 ps on 1,850
+endpoints. Its third round stopped on DRT-1231 at another fill FIFO flop
+(``u_l2_link.g_fill_entry[1].data_q[181]``, scan input) and was dropped, so closure-3 ended on
+its second round's database. Commit 78ca2d8 takes both out again.
+
+Each route ends with no router marker, or the stage fails. Setup at SS and slew pins at SS on
+each round's own extraction, with hold at FF:
+
+==============================  ====================  ====================  ====================
+Round                           eco-dev               eco-trial             closure-3
+==============================  ====================  ====================  ====================
+Routed database                 release-1             grid-full             closure-3
+Before the stage                -39.7 ps, 657         -23.0 ps, 506         -23.0 ps, 506
+First round                     -84.5 ps, 57, +7.0    -47.7 ps, 32, +1.3    -54.5 ps, 33, +2.4
+Second round                    -35.8 ps, 15, 0.0     -62.0 ps, 0, +1.4     -132.3 ps, 81, -45.3
+Third round                     -23.3 ps, 5, +6.9     dropped (DRT-1231)    dropped (DRT-1231)
+==============================  ====================  ====================  ====================
+
+Run eco-dev took release-1's routed database through the rounds with the second and third
+rounds of commit 347100f (the driver buffers at the driver and a setup margin of 10 ps). Trial
+eco-trial took the routed database of run grid-full, which equals closure-3's, through a first
+round of 347100f and later rounds of commit 19516fe; its third round stopped on DRT-1231::
+
+    [ERROR DRT-1231] Pin u_l2_link.g_fill_entry\[1\].data_q\[268\]$_DFF_P_/SE does not have access point
+
+A second ``detailed_route`` in the same session then stayed at 390 markers for ten iterations.
+The same pin stopped the round again with the nets of every cell within 2 um unrouted
+(bd29a8f) and again with a free site beside each new cell (e0be662), so neither unchanged wires
+nor the new cells' places explain it, and the cause is not yet known.
+
+Each round's repair reaches +6 to +11 ps on its estimate, and each route lands 30 to 70 ps below
+that on the same few paths: ``l2_fill_data`` into fill FIFO entries placed in the west tiles,
+``l2_req_credit`` and ``l2_fill_valid`` into the link counters, and ``l2_req_data`` registers
+placed in the west whose outputs cross the strip to the east edge. These paths carry 300 to 500
+ps of wire through four or five repeaters, and each new route of a changed repeater net moves
+them by tens of picoseconds. Rounds of repair cannot settle them; the registers belong at the
+east edge, as the floorplan places the L2 link. A fence of the link's 3,165 registers in the
+east 22, 28 or 40 um (trial fence-l2, on the scan database of closure-3) stopped global
+placement every time::
+
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
 Open items
 ----------
 
-* Setup after the new route (-88.4 ps on the stage's own extraction). The next step is a second
-  round on the new extraction with only the changed nets routed again, or a repair on the
-  global-route parasitics of the changed nets before the detailed route.
+* Setup after the last round (-62.0 ps in eco-trial on the stage's own extraction), set by the L2
+  link's registers in the west tiles. Next: place them at the east edge (a fence that the global
+  placer accepts, or placement of the link's registers before global placement).
+* The DRT-1231 stop on an unchanged flop's scan-enable pin in a later round.
 * The imbalance at the top of the H-tree, which sets the east-edge inputs' slack (see the record
   of release 1.0).

@@ -47,6 +47,15 @@ grid-3pair      1      groute   -132.0     -21.9        -31.0       73        - 
 grid-2pair      1      timing   +11.3      0.0          +3.3        -         -     -      `Power grid <power_grid.rst>`_
 grid-2pair      1      groute   -22.9      -0.29        -18.8       0         -     -      `Power grid <power_grid.rst>`_
 tree-legal      1      groute   -44.9      -0.10        -37.5       0         -     -      `Clock tree after global routing <clock_tree_routing.rst>`_
+grid-full       1      groute   -22.9      -0.29        -18.8       0         -     -      `Third closure pass <closure_3.rst>`_
+grid-full       1      route    -23.0      -            -24.7       0         0     -      `Third closure pass <closure_3.rst>`_
+eco-dev         1      eco      -23.3      -            +6.9        0         0     -      `ECO stage <eco.rst>`_
+eco-trial       1      eco      -62.0      -            +1.4        0         0     -      `ECO stage <eco.rst>`_
+eco-trial       1      signoff  -62.7      -0.95        +1.4        0         0     -      `Third closure pass <closure_3.rst>`_
+fence-l2        1      place    stopped    -            -           -         -     -      `Third closure pass <closure_3.rst>`_
+closure-3       1      timing   +11.3      0.0          +3.3        -         -     -      `Third closure pass <closure_3.rst>`_
+closure-3       1      groute   -22.9      -0.29        -18.8       0         -     -      `Third closure pass <closure_3.rst>`_
+closure-3       1      eco      -132.3     -            -45.3       0         0     -      `Third closure pass <closure_3.rst>`_
 ==============  =====  =======  =========  ===========  ==========  ========  ====  =====  =================================
 
 Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up to rtl-fix,
@@ -54,6 +63,6 @@ Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up
 slack of ci-place-2 was -242 ps (TNS -14.3 ns); the table gives its global-route figures. The
 global route of grid-3pair overflowed and was stopped, so its figures are those before repair.
 
-``signoff.csv`` beside this table is written by ``signoff run signoff/l1d.toml --record`` (run
-release-1, the second sign-off of its database) and holds the main figures that the sign-off
+``signoff.csv`` beside this table is written by ``signoff run signoff/l1d.toml --record`` (trial
+eco-trial, the second sign-off of its database) and holds the main figures that the sign-off
 check ``record`` compares later runs with.

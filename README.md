@@ -9,14 +9,22 @@ of the GPU. The block is built on ASAP7 with the routing stack cut to M1 to M7, 
 4:1 strip of 385.776 by 96.390 um between the load-store unit (south) and the vector register
 file (north), with 8 data and 2 tag SRAM macros, placed flat.
 
-![Overview of release 1.0 (run release-1): macros in green, standard cells in grey, clock tree in red](runs/overview_small.png)
+![Overview of trial eco-trial, the best database since release 1.0: macros in green, standard cells in grey, clock tree in red; the east end (right) is nearly empty](runs/eco_trial_small.png)
 
 The block is **not signed off**. Release 1.0 is commit 8bedce8, built and judged by run
 release-1, one `make signoff` and `make views` in a clean clone: SIGNOFF FAIL, with 24 checks
-passed and four open (slack, electrical, clocks and ir, each listed in `signoff/pending`), and
-the `record` check failed on the stale `runs/signoff.csv`, which that run then rewrote. The
-release carries the views of that routed database. The section *Release 1.0* below gives its
-figures and every open item.
+passed and four open (slack, electrical, clocks and ir), and the `record` check failed on the
+stale `runs/signoff.csv`, which that run then rewrote. The release carries the views of that
+routed database. The section *Release 1.0* below gives its figures.
+
+Since the release the power grid runs two M6 pairs along each feed row (commit 1d339c4), and the
+routed ECO stage works in rounds on the extraction of the last route. The best database since is
+that of trial eco-trial ([third closure pass](runs/closure_3.rst)). Its second sign-off, with
+`--record`, ended **SIGNOFF OPEN**: 27 checks passed, and only slack is open, at -61.3 ps of
+setup at SS on the L2 link's fill inputs and -62.7 ps on one `l2_req_data` output; electrical,
+clocks and ir now pass. `signoff/pending` lists only slack, and `runs/signoff.csv` holds that
+run's figures. Eco-trial is not a clean build: it continued grid-full's folder after detailed
+routing with later ECO code, as its record says.
 
 RTL freeze is declared at commit 9a7f6ad: the RTL, the testbench and the outline derived from
 them (`doc/specification.rst`, Outline and utilization) are frozen from there. A later change to
@@ -31,7 +39,8 @@ The block is placed flat as one level, so there is no hierarchy to time flat.
 
 ## Targets and results
 
-Figures are from run release-1 at commit 8bedce8 unless a row says otherwise.
+Figures are from run release-1 at commit 8bedce8, or from trial eco-trial where the row says so (its
+layout flow is that of commit 19516fe; see the [third closure pass](runs/closure_3.rst)).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -42,22 +51,22 @@ Figures are from run release-1 at commit 8bedce8 unless a row says otherwise.
 | Cells | about 48,000 (estimate, locked ceiling 96,000) | 44,962 at synthesis, depth 1; 71,397 placed after layout | release-1, sign-off size | 8bedce8 |
 | Die area (locked goal) | 37,180 to 37,190 um2 | 37,185 um2 | release-1, sign-off goals | 8bedce8 |
 | Register names to the final netlist | the rtl check passes | pass | release-1, sign-off | 8bedce8 |
-| Clock insertion at SS, all sinks | aim about 300 ps | 435 to 606 ps, mean 522 ps (routed) | release-1, `make clock-report` | 8bedce8 |
-| Port-register skew | within 58.8 ps of the mean, every corner | 67.4 ps at SS (3 of 5,058), 53.8 at TT, 48.2 at FF | release-1, sign-off clocks | 8bedce8 |
-| Clock-pin slew at TT | at most 60 ps | 36.6 ps | release-1, sign-off clocks | 8bedce8 |
-| Hold delay cells | review row R28: 5,000 to 6,500 | 12,281 delay cells and 7,852 hold buffers | release-1 | 8bedce8 |
-| Global-route overflow | 0 | 0 | release-1 | 8bedce8 |
-| Setup at SS with OCV, routed | 0 | -85.4 ps (35 endpoints at the east end), output -38.3 ps (4 `l2_req_data` ports) | release-1, sign-off slack | 8bedce8 |
-| Hold at SS, TT and FF, routed | 0 | met: +23.2, +15.1 and +7.1 ps | release-1, sign-off slack | 8bedce8 |
-| Slew, capacitance, fanout | Liberty and SDC limits; a buffer at every port | 57 pins over 320 ps at SS, 42 at TT, 34 at FF; every port buffered | release-1, sign-off electrical | 8bedce8 |
-| Static IR drop | at most 3% per rail (estimate) | 12.25% on VDD, 14.05% on VSS at 47.7 mW; 1.97% and 2.78% with the grid of 1d339c4 drawn on the same database | release-1, sign-off ir; [power grid record](runs/power_grid.rst) | 8bedce8, 1d339c4 |
-| Gate-level bench, equivalence, crossings | pass | pass, from random starts on the synthesized and the routed netlist | release-1, sign-off | 8bedce8 |
-| Routing, DRC, LVS | clean | no router marker; pass | release-1, sign-off | 8bedce8 |
-| SLVT share | at most 28% of cells | passes (`make slvt-share`) | release-1, own checks | 8bedce8 |
-| No shape on M8, M9, V7, V8 | none | none in GDS or DEF | release-1, `make check-layers` | 8bedce8 |
-| Scan shift through every chain | no wrong bit | 16 chains, 10,940 flops, `scan_out` gated and buffered | release-1, `make scan-shift` | 8bedce8 |
-| Floorplan and chains | pass | pass with the check of a22bebd; the release's own copy of the check failed on its `scan_out` test, a fault of the check | release-1 placed database | a22bebd |
-| Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass; clock-to-output within 5.43 ps at SS | release-1, `make check-views` | 8bedce8 |
+| Clock insertion at SS, all sinks | aim about 300 ps | 447 to 574 ps, mean 529 ps (routed) | eco-trial, `scripts/clock_report.tcl` on its views' parasitics | 19516fe |
+| Port-register skew | within 58.8 ps of the mean, every corner | 48.7 ps at SS, 38.7 at TT, 33.5 at FF (0 of 5,058 over) | eco-trial, sign-off clocks | 19516fe |
+| Clock-pin slew at TT | at most 60 ps | 36.1 ps | eco-trial, sign-off clocks | 19516fe |
+| Hold delay cells | review row R28: 5,000 to 6,500 | 10,399 delay cells and 5,083 hold buffers | eco-trial, final netlist | 19516fe |
+| Global-route overflow | 0 | 0 | grid-full | 15c4f1b |
+| Setup at SS with OCV, routed | 0 | -61.3 ps (48 `l2_fill_data` endpoints), output -62.7 ps (`l2_req_data[173]`); met at TT and FF | eco-trial, sign-off slack | 19516fe |
+| Hold at SS, TT and FF, routed | 0 | met: +21.8, +7.4 and +1.4 ps | eco-trial, sign-off slack | 19516fe |
+| Slew, capacitance, fanout | Liberty and SDC limits; a buffer at every port | 0 pins over at every corner in both modes; every port buffered | eco-trial, sign-off electrical | 19516fe |
+| Static IR drop | at most 3% per rail (estimate) | 2.12% on VDD, 2.76% on VSS at 47.4 mW | eco-trial, sign-off ir | 19516fe |
+| Gate-level bench, equivalence, crossings | pass | pass, from random starts on the synthesized and the routed netlist | eco-trial, sign-off | 19516fe |
+| Routing, DRC, LVS | clean | no router marker; pass | eco-trial, sign-off | 19516fe |
+| SLVT share | at most 28% of cells | passes (`make slvt-share`) | eco-trial, own checks | 19516fe |
+| No shape on M8, M9, V7, V8 | none | none in GDS or DEF | eco-trial, `make check-layers` | 19516fe |
+| Scan shift through every chain | no wrong bit | 16 chains, 10,940 flops, `scan_out` gated and buffered | eco-trial, `make scan-shift` | 19516fe |
+| Floorplan and chains | pass | pass | eco-trial, `make check-floorplan` | 19516fe |
+| Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on release-1's released views, and on eco-trial's unreleased ones | release-1 and eco-trial, `make check-views` | 8bedce8, 19516fe |
 | CI (clean clone, empty HOME) | passes | 7 of 7 steps in 19 minutes | ci-ab211b4 | ab211b4 |
 
 Figures from the bench rest on the project's own models of the SRAM macros. Every figure on
@@ -65,8 +74,9 @@ timing and power rests on abstract macros with a typical-only view and is an est
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table (R1 to R52, with the review of the
-clock trees as R39 to R46 and that of the power grid's feed-row bundles as R47 to R52), the two
+Closed: the specification and interface, the review table (R1 to R53, with the review of the
+clock trees as R39 to R46, that of the power grid's feed-row bundles as R47 to R52 and that of
+the port-register clock delay as R53), the two
 Murphi models, the reference model, the RTL of every unit at full size, the self-checking bench
 with its throughput and latency figures and the directed cases of R10, R23, R37 and R38, the
 sizing of `STORE_BUFFER_DEPTH`, the seven-layer kit set-up, constraints for both modes with
@@ -75,21 +85,30 @@ clock tree and the routed ECO stage, the hand-off views with their own check, th
 notes, and the project's own checks (scan shift simulation, four-state simulation, SLVT share,
 floorplan, layer and view checks), each seen to fail on a bad input.
 
+Closed in the third closure pass, on eco-trial's database: slew and capacitance at every corner
+(the ECO stage's later rounds and slew buffers halfway to far loads), port-register skew (the
+later rounds delay the clock of early port registers; specification, Clock trees; review row
+R53) and static IR drop (the feed-row bundles of the grid).
+
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
-- Setup at the east end (-85.4 ps) and on the fill path to tile 0's data macro (-60.6 ps), and
-  output setup on `l2_req_data` (-38.3 ps). The east half of the H-tree arrives 50 to 100 ps after
-  the west on routed wires, because the top buffers were legalized off the macro columns to
-  unequal distances and the top net was routed with detours on M2 and M3
-  ([release record](runs/release_1.rst)). The same cause drives the 20,000 hold cells. Trials of
-  legal tree nodes and of tap balancing at global route are recorded in
-  [clock tree after global routing](runs/clock_tree_routing.rst); neither is in the flow yet.
-- The ECO stage closes hold and most slew, but its new route of every net moves setup by up to
-  100 ps, so it does not yet converge for setup ([ECO record](runs/eco.rst)).
-- 57 slew pins at SS after the ECO stage.
-- Three port registers (the core reset synchronizer) 67.4 ps from the mean at SS.
-- Static IR drop in the release (12.25% and 14.05%). The grid fix is in the flow from commit
-  1d339c4 and reads 2.78% at worst on the release's routed database; a full run with it is next.
+- Setup at SS: -61.3 ps on `l2_fill_data` into fill FIFO entries and -62.7 ps on the output
+  `l2_req_data[173]`. The placer spread the L2 link's registers over the strip, up to 350 um from
+  their east-edge ports, so these paths carry 300 to 500 ps of wire inside the port budget, and
+  each new route of the ECO stage moves them by tens of picoseconds. A fence of those registers
+  at the east end stopped global placement (GPL-0305); placing them at the east edge is next
+  ([third closure pass](runs/closure_3.rst), [ECO record](runs/eco.rst)).
+- The ECO stage's later rounds: a third round stopped on DRT-1231 at an unchanged flop's
+  scan-enable pin, for a cause not yet found, and is dropped when that happens.
+- Hold cells: 15,482 against R28's 5,000 to 6,500.
+- Clock insertion: the east half of the H-tree arrives 50 to 100 ps after the west on routed
+  wires ([release record](runs/release_1.rst)); trials of legal tree nodes and of tap balancing
+  are recorded in [clock tree after global routing](runs/clock_tree_routing.rst), and neither is
+  in the flow.
+- Run closure-3, the first `make signoff` from a clean clone that ran in one invocation, took
+  later ECO rounds with a fault (they routed leaf clock nets again beside each change), which
+  left hold at FF at -45.3 ps; the fault is out of the flow (commit 78ca2d8), and the flow at
+  HEAD has not yet run from a clean clone.
 
 ## Using the repository
 
@@ -108,7 +127,7 @@ Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) for the GDS, `xvfb-run` 
 | `make model` | Both Murphi models and their rule variants (about 12 minutes, outside CI) |
 | `make synth [STORE_BUFFER_DEPTH=N]` | Flat synthesis at the slow corner into `build/synth/` |
 | `make place`, `make cts`, `make timing`, `make shift-hold`, `make groute`, `make route`, `make final`, `make gds` | Layout stages into `build/back/` and `build/final/`, each from the saved database of the one before |
-| `make eco` | The routed ECO stage: repair of slew, setup and hold on extracted parasitics, then a new detailed route of every net from its guide |
+| `make eco` | The routed ECO stage: repair of slew, setup and hold on extracted parasitics and a new detailed route of every net but the clock nets, then two more rounds of repair on the last extraction that route only the nets they change |
 | `make views [RUN=name]` | Hand-off views (GDS, abstract LEF, Liberty and SPEF per corner, netlists for timing and simulation, constraints of both modes) into `build/views/`, each headed with its commit and run |
 | `make check-views`, `make check-views-bad` | The own check of the views against the layout and the block's own timing, and its bad-input twin |
 | `make clock-report` | Clock insertion and skew over all sinks and over the port registers, at each corner, on the views' parasitics |
@@ -137,7 +156,10 @@ same four open. The own checks passed except the floorplan check, whose new
 database). The views (GDS, LEF, Liberty and SPEF at SS, TT and FF, both netlists, both modes'
 constraints) carry the header `commit 8bedce8, run release-1`.
 
+![Overview of release 1.0 (run release-1)](runs/overview_small.png)
+
 Work after the release: the power grid's feed-row bundles (commit 1d339c4), the fixed floorplan
-check (a22bebd), and the records and documents. None of it has been through a full
-`make signoff` yet.
+check (a22bebd), the ECO stage in rounds with the port-register clock delay (347100f to 78ca2d8),
+and the records and documents. The [third closure pass](runs/closure_3.rst) took them through
+global and detailed routing, the ECO stage and sign-off.
 
