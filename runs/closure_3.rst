@@ -106,7 +106,9 @@ One of those paths after the second round, from the stage's own report::
                196.1   64.5 1599.6 ^ u_l2_link.g_fill_entry[2].data_q[14]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
 
 The floorplan puts the L2 link's registers in the east end. The placer spread the fill FIFO's
-entries and the request data registers over the strip toward the tiles that they serve, so the
+entries and the request data registers over the strip toward the tiles that they serve: in
+eco-trial's DEF the 3,435 cells of ``u_l2_link`` lie at x from 60 to 382 um, median 247 um, and
+234 of them in the east end beyond 360 um. The
 long wire lies on the port side of the register, inside the port budget, instead of after it,
 where a whole cycle is left. The picture above shows the east end, beyond the last macro
 column, nearly empty. A fence of the link's 3,165 registers (an ``odb`` region and group) in the

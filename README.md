@@ -93,8 +93,8 @@ R53) and static IR drop (the feed-row bundles of the grid).
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
 - Setup at SS: -61.3 ps on `l2_fill_data` into fill FIFO entries and -62.7 ps on the output
-  `l2_req_data[173]`. The placer spread the L2 link's registers over the strip, up to 350 um from
-  their east-edge ports, so these paths carry 300 to 500 ps of wire inside the port budget, and
+  `l2_req_data[173]`. The placer spread the L2 link's 3,435 registers over the strip (x from 60
+  to 382 um, median 247 um; 234 in the east end), up to 325 um from their east-edge ports, so these paths carry 300 to 500 ps of wire inside the port budget, and
   each new route of the ECO stage moves them by tens of picoseconds. A fence of those registers
   at the east end stopped global placement (GPL-0305); placing them at the east edge is next
   ([third closure pass](runs/closure_3.rst), [ECO record](runs/eco.rst)).
