@@ -140,7 +140,24 @@ moved the clock of the flops beside each change, and the second round's new rout
 FF at -45.3 ps. Commit 78ca2d8 takes that out; the flow at HEAD runs the later rounds as
 eco-trial did.
 
-Its sign-off was still running when this record was written.
+Its sign-off, with the pending list of commit eddb29c (slack, electrical and clocks), ended
+SIGNOFF OPEN: 25 checks passed, and slack, electrical and clocks are open. ir passes at 2.23% on
+VDD and 2.76% on VSS. Against eco-trial, the second round's clock moves show everywhere:
+
+==============  ===========================================  ===========================
+Check           closure-3                                    eco-trial
+==============  ===========================================  ===========================
+setup, SS       -132.3 ps (145 endpoints, the L2 link's      -61.3 ps (48)
+                data clock-gate enable)
+output, SS      -62.1 ps (1)                                 -62.7 ps (1)
+hold, FF        -45.3 ps (1,751 endpoints)                   +1.4 ps
+slew            81 pins at SS, 44 at TT, 36 at FF            none
+port registers  78.7 ps at SS (736 over), 66.7 at TT,        48.7, 38.7, 33.5 ps
+                61.1 at FF
+==============  ===========================================  ===========================
+
+Its ``--record`` wrote the figures into its own checkout only; ``runs/signoff.csv`` holds
+eco-trial's.
 
 Clock arrival from the ``core_clk`` port in eco-trial, from ``scripts/clock_report.tcl`` on the
 parasitics of the views that its own view check wrote (run by hand, one corner a session, as

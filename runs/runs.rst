@@ -56,6 +56,7 @@ fence-l2        1      place    stopped    -            -           -         - 
 closure-3       1      timing   +11.3      0.0          +3.3        -         -     -      `Third closure pass <closure_3.rst>`_
 closure-3       1      groute   -22.9      -0.29        -18.8       0         -     -      `Third closure pass <closure_3.rst>`_
 closure-3       1      eco      -132.3     -            -45.3       0         0     -      `Third closure pass <closure_3.rst>`_
+closure-3       1      signoff  -132.3     -4.94        -45.3       0         0     -      `Third closure pass <closure_3.rst>`_
 ==============  =====  =======  =========  ===========  ==========  ========  ====  =====  =================================
 
 Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up to rtl-fix,

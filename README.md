@@ -106,9 +106,9 @@ Open, each with its figure and cause in `signoff/pending` and `runs/`:
   are recorded in [clock tree after global routing](runs/clock_tree_routing.rst), and neither is
   in the flow.
 - Run closure-3, the first `make signoff` from a clean clone that ran in one invocation, took
-  later ECO rounds with a fault (they routed leaf clock nets again beside each change), which
-  left hold at FF at -45.3 ps; the fault is out of the flow (commit 78ca2d8), and the flow at
-  HEAD has not yet run from a clean clone.
+  later ECO rounds with a fault (they routed leaf clock nets again beside each change): SIGNOFF
+  OPEN with slack (hold -45.3 ps at FF), electrical and clocks open. The fault is out of the flow
+  (commit 78ca2d8), and the flow at HEAD has not yet run from a clean clone.
 
 ## Using the repository
 
