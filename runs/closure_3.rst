@@ -157,7 +157,9 @@ port registers  78.7 ps at SS (736 over), 66.7 at TT,        48.7, 38.7, 33.5 ps
 ==============  ===========================================  ===========================
 
 Its ``--record`` wrote the figures into its own checkout only; ``runs/signoff.csv`` holds
-eco-trial's.
+eco-trial's. The own checks that followed in the same ``make signoff`` all passed, and each
+bad-input twin failed as it must. The whole run took 3 h 49 min on a machine shared with the
+trials, 1 h 44 min of it in the ECO stage.
 
 Clock arrival from the ``core_clk`` port in eco-trial, from ``scripts/clock_report.tcl`` on the
 parasitics of the views that its own view check wrote (run by hand, one corner a session, as
