@@ -67,7 +67,7 @@ layout flow is that of commit 19516fe; see the [third closure pass](runs/closure
 | Scan shift through every chain | no wrong bit | 16 chains, 10,940 flops, `scan_out` gated and buffered | eco-trial, `make scan-shift` | 19516fe |
 | Floorplan and chains | pass | pass | eco-trial, `make check-floorplan` | 19516fe |
 | Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on release-1's released views, and on eco-trial's unreleased ones | release-1 and eco-trial, `make check-views` | 8bedce8, 19516fe |
-| CI (clean clone, empty HOME) | passes | 7 of 7 steps in 19 minutes | ci-ab211b4 | ab211b4 |
+| CI (clean clone, empty HOME) | passes | 7 of 7 steps in 7 minutes | ci-171b20b | 171b20b |
 
 Figures from the bench rest on the project's own models of the SRAM macros. Every figure on
 timing and power rests on abstract macros with a typical-only view and is an estimate.
