@@ -785,6 +785,16 @@ fast corner too, because their views are typical only, so most flop-driven macro
 delay cell, and so do scan links between flops on different branches of the clock tree. The
 utilization at the end of the flow is given by the sign-off run.
 
+The timing, shift-hold and global-route stages add these delay cells in rounds. In each round
+every endpoint under the 5 ps hold margin gets one of the four ASAP7 hold buffers (``HB1xp67`` to
+``HB4xp67``): the shortest whose delay at the fast corner covers its deficit, or a shorter one
+where the setup slack cannot carry the longer one's delay at the slow corner. Endpoints on one
+net whose pins lie within 20 um (half perimeter) share one cell, so an input port's buffer that
+feeds four fill FIFO entries side by side gets one chain instead of four. On the clock-tree
+database of run closure-7, trial hold-trial added 4,142 delay cells in the timing stage, where
+one ``HB1xp67`` per endpoint and round had added 11,077, at the same setup slack (+12.0 ps at SS)
+and hold slack (+3.5 ps against +3.2 ps).
+
 Timing budgets
 --------------
 

@@ -116,7 +116,7 @@ repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 # Two rounds only: one round took about 10 minutes at 60,000 cells, and the routed ECO stage
 # repairs hold again on extracted wires.
-insert_hold_delays HB1xp67_ASAP7_75t_R 5 80 2 global_routing
+insert_hold_delays $hold_delay_cells 5 80 2 global_routing
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

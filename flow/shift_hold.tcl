@@ -13,7 +13,7 @@ estimate_parasitics -placement
 report_hold 9_before
 
 # Repair hold on the links between scan flops
-insert_hold_delays HB1xp67_ASAP7_75t_R 5 80 8
+insert_hold_delays $hold_delay_cells 5 80 8
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
 
 # Legalize

@@ -18,7 +18,7 @@ report_hold 8_before
 # hold again on extracted wires.
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
-insert_hold_delays HB1xp67_ASAP7_75t_R 5 80 8
+insert_hold_delays $hold_delay_cells 5 80 8
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
 
 # Legalize
