@@ -112,13 +112,23 @@ $(BACK)/11_route.odb: flow/route.tcl $(BACK)/10_groute.odb
 RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ECO_ENV = $(TREE_ENV) RCX_RULES=$(RCX_RULES)
 
+# A later round in up to three sessions: $(1) the database it starts from, $(2) the one it writes
+# An attempt after the first routes again only where the router stopped on DRT-1231 (flow/eco.tcl).
+define run_polish
+	set -o pipefail; for attempt in 1 2 3; do \
+	  $(BACK_ENV) $(ECO_ENV) ECO_STEP=polish ECO_FROM=$(1) ECO_TO=$(2) ECO_ATTEMPT=$$attempt THREADS=$(ROUTE_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(BACK)/logs/$(2)_$$attempt.log \
+	    || exit 1; \
+	done
+endef
+
 $(BACK)/12_eco.odb: flow/eco.tcl $(BACK)/11_route.odb $(RCX_RULES)
 	$(call run_stage,flow/eco.tcl,12_eco_before,$(ECO_ENV) ECO_STEP=extract ECO_DB=11_route ECO_REPORT=12_eco_before)
 	$(call run_stage,flow/eco.tcl,12_eco_1,$(ECO_ENV) ECO_STEP=repair THREADS=$(ROUTE_THREADS))
 	$(call run_stage,flow/eco.tcl,12_eco_1_after,$(ECO_ENV) ECO_STEP=extract ECO_DB=12_eco_1 ECO_REPORT=12_eco_1_after)
-	$(call run_stage,flow/eco.tcl,12_eco_2,$(ECO_ENV) ECO_STEP=polish ECO_FROM=12_eco_1 ECO_TO=12_eco_2 THREADS=$(ROUTE_THREADS))
+	$(call run_polish,12_eco_1,12_eco_2)
 	$(call run_stage,flow/eco.tcl,12_eco_2_after,$(ECO_ENV) ECO_STEP=extract ECO_DB=12_eco_2 ECO_REPORT=12_eco_2_after)
-	$(call run_stage,flow/eco.tcl,12_eco,$(ECO_ENV) ECO_STEP=polish ECO_FROM=12_eco_2 ECO_TO=12_eco THREADS=$(ROUTE_THREADS))
+	$(call run_polish,12_eco_2,12_eco)
 	$(call run_stage,flow/eco.tcl,12_eco_after,$(ECO_ENV) ECO_STEP=extract ECO_DB=12_eco ECO_REPORT=12_eco_after) \
 	  || { rm -f $@; exit 1; }
 

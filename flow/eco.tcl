@@ -368,49 +368,108 @@ if {$step eq "extract"} {
   # slack of some paths by up to 100 ps. Each further round repairs on the last route's
   # extraction, where every unchanged net has its real wires, and routes only the nets that it
   # changes.
+  #
+  # A round runs in up to three attempts, each a session of its own (ECO_ATTEMPT 1 to 3). The
+  # detailed router stops with DRT-1231 when a worker takes in a pin through the existing wires
+  # of its net but finds none of the pin's access points inside its routing box; in runs
+  # eco-trial, closure-3 and closure-9 this struck the scan-enable or scan input of a flop that no
+  # change had touched. The first attempt repairs and keeps its database before routing; a later
+  # attempt reads that database, unroutes the signal nets of every instance that stopped an
+  # earlier attempt, and routes again. In trial drt-trial the second attempt of closure-9's
+  # second round routed clean. A round that still stops after the third attempt is dropped, and
+  # the last database stands.
   set from $::env(ECO_FROM)
   set to $::env(ECO_TO)
-  read_stage $from
-  foreach corner {slow fast} {
-    read_spef -corner $corner $eco_dir/$from.spef
-  }
-  read_constraints
-  set_routing
-  record_layout
-  delay_early_port_registers
-  repair_slew
-  buffer_slew_nets $back_dir/reports/${to}_left_slow_slew.rpt
-  # The routes of the changed nets moved setup by up to 35 ps from the estimate in these rounds,
-  # so setup is repaired with a wider margin here.
-  repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-  report_eco ${to}_repaired
-  legalize_changed
-  set touched [changed_nets]
-
-  # Unroute the changed nets alone and route them
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+  set last_attempt 3
+  set retry_file $eco_dir/$to.retry
+  set pre_route $eco_dir/${to}_pre.odb
+  set route_now 1
+  if {$attempt == 1} {
+    file delete -force $retry_file $pre_route $back_dir/$to.odb
+    read_stage $from
+    foreach corner {slow fast} {
+      read_spef -corner $corner $eco_dir/$from.spef
     }
-  }
-  route_globally $touched $back_dir/reports/${to}_congestion.rpt
-  check_guides
+    read_constraints
+    set_routing
+    record_layout
+    delay_early_port_registers
+    repair_slew
+    buffer_slew_nets $back_dir/reports/${to}_left_slow_slew.rpt
+    # The routes of the changed nets moved setup by up to 35 ps from the estimate in these rounds,
+    # so setup is repaired with a wider margin here.
+    repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_buffer_removal
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+    report_eco ${to}_repaired
+    legalize_changed
+    set touched [changed_nets]
 
-  # Keep the last database if the router finds a pin without an access point
-  # In trial eco-trial the third round stopped on DRT-1231 at a scan-enable pin of an unchanged
-  # flop, also with the nets of every cell within 2 um unrouted and with a free site beside each
-  # new cell, and a second route in the same session stuck at 390 markers. Such a round is
-  # dropped.
-  if {[catch {route_in_detail $to} message]} {
-    if {![string match "*DRT-1231*" $message]} {
-      error $message
+    # Unroute the changed nets alone and route them
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
-    puts "eco: $to stopped on DRT-1231 and is dropped; $from stands as $to"
-    file copy -force $back_dir/$from.odb $back_dir/$to.odb
-    file mtime $back_dir/$to.odb [clock seconds]
+    route_globally $touched $back_dir/reports/${to}_congestion.rpt
+    check_guides
+    write_db $pre_route
+  } elseif {![file exists $retry_file]} {
+    puts "eco: $to needs no attempt $attempt"
+    set route_now 0
   } else {
-    write_stage $to
+    read_db $pre_route
+    set_routing
+    set block [ord::get_db_block]
+    set stopped [split [string trim [exec cat $retry_file]] "\n"]
+    set unrouted 0
+    foreach name $stopped {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: $to: no instance $name"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+          continue
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr unrouted
+        }
+      }
+    }
+    puts "eco: $to attempt $attempt: $unrouted nets of [llength $stopped] instances unrouted"
+    check_guides
+  }
+
+  if {$route_now} {
+    # The router's messages are held until it ends, since the pin that stops it is named only in
+    # its log and not in the error that reaches this script
+    puts "eco: $to attempt $attempt routing; the router's messages follow when it ends"
+    utl::redirectStringBegin
+    set code [catch {route_in_detail $to} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {$code} {
+      if {![regexp {DRT-1231\] Pin (.+)/[^/]+ does not have access point} $log -> stopped_at]} {
+        error $message
+      }
+      if {$attempt < $last_attempt} {
+        set channel [open $retry_file a]
+        puts $channel $stopped_at
+        close $channel
+        puts "eco: $to attempt $attempt stopped on DRT-1231 at $stopped_at; the next attempt unroutes its nets"
+      } else {
+        puts "eco: $to stopped on DRT-1231 in attempt $attempt and is dropped; $from stands as $to"
+        file delete -force $retry_file
+        file copy -force $back_dir/$from.odb $back_dir/$to.odb
+        file mtime $back_dir/$to.odb [clock seconds]
+      }
+    } else {
+      file delete -force $retry_file
+      write_stage $to
+    }
   }
 
 } else {
