@@ -256,7 +256,11 @@ test or run that covers it.
      - The area budget carries about 700 um2 of layout cells beyond the synthesized count.
      - Cell counts after hold repair in layout. Not met: run release-1 ends with 12,281 delay
        cells and 7,852 hold buffers, most of them added at global route, where the east half of
-       the H-tree arrives late on routed wires.
+       the H-tree arrives late on routed wires. From commit eb2ecd7 the bulk repair sizes each
+       delay cell to its endpoint's deficit and shares one among close loads of a net; run
+       closure-9 ends with 4,822 delay cells and 4,313 hold buffers (9,135), of which 4,258 hold
+       buffers come from the first routed ECO round's repair with its 15 ps margin. Still not
+       met.
    * - R29
      - A period of exactly 1000/0.85 ps (1176.47 ps) fails the specified 1.1764 ns.
      - minor

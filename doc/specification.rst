@@ -790,10 +790,10 @@ every endpoint under the 5 ps hold margin gets one of the four ASAP7 hold buffer
 ``HB4xp67``): the shortest whose delay at the fast corner covers its deficit, or a shorter one
 where the setup slack cannot carry the longer one's delay at the slow corner. Endpoints on one
 net whose pins lie within 20 um (half perimeter) share one cell, so an input port's buffer that
-feeds four fill FIFO entries side by side gets one chain instead of four. On the clock-tree
-database of run closure-7, trial hold-trial added 4,142 delay cells in the timing stage, where
-one ``HB1xp67`` per endpoint and round had added 11,077, at the same setup slack (+12.0 ps at SS)
-and hold slack (+3.5 ps against +3.2 ps).
+feeds four fill FIFO entries side by side gets one chain instead of four. From the same clock
+trees, the timing stage of run closure-9 added 3,761 delay cells where that of run closure-6, with
+one ``HB1xp67`` per endpoint and round, had added 7,789, at the same setup slack (+11.3 ps at SS)
+and a hold slack of +3.8 ps against +3.3 ps.
 
 Timing budgets
 --------------

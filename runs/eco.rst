@@ -204,12 +204,40 @@ placement every time::
 
     [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
 
+The cause of DRT-1231
+---------------------
+
+In run closure-9 (commit eb2ecd7) both later rounds stopped in the router's second optimization
+iteration with::
+
+    [ERROR DRT-1231] Pin u_l2_link.oq_address\[164\]$_DFFE_PP_/SE does not have access point
+
+and were dropped, so the stage ended on its first round (setup -58.7 ps on 57 endpoints and 44
+slew pins at SS). A probe of the database before that route (trial drt-trial, the second round
+again by hand with a dump of the flop) found the flop unchanged in master, place and
+orientation, each of its pins with an access point, and every one of its nets unchanged and
+routed. The message comes from the router's worker set-up (``FlexDRWorker::initNet_term_helper``
+in OpenROAD's source, read, not run): a worker takes in a pin of a net that it reroutes, through
+the net's existing wires, and fails when none of that pin's access points lies inside its
+routing box. A pin whose existing wire reaches it inside the box while its access points lie
+outside, at a worker's edge, meets that; a route from guides alone never does, which is why the
+first round, which unroutes every signal net, has never stopped on it.
+
+Trial drt-trial then read the same database, unrouted the four signal nets of that flop
+(``_03075_``, ``_15309_``, ``net13009`` and ``net22705``, with their guides kept) and routed
+again: the router ended with no marker, and every net routed. Commit ffe332b takes this into the
+stage: a later round runs in up to three sessions, the first keeps its database before routing,
+and each later one unroutes the signal nets of every instance that stopped an earlier one before
+it routes. A round that stops a third time is dropped as before.
+
 Open items
 ----------
 
-* Setup after the last round (-62.0 ps in eco-trial on the stage's own extraction), set by the L2
-  link's registers in the west tiles. Next: place them at the east edge (a fence that the global
-  placer accepts, or placement of the link's registers before global placement).
-* The DRT-1231 stop on an unchanged flop's scan-enable pin in a later round.
+* Setup after the last round (-62.0 ps in eco-trial on the stage's own extraction, -58.7 ps in
+  closure-9), set by the L2 link's registers in the west tiles. A fence stopped global placement
+  (third closure pass); registers seeded near the east edge before global placement left global
+  routing unfinished after 48 and 69 minutes (fourth closure pass).
+* The DRT-1231 stop on an unchanged flop's scan-enable pin in a later round: the retry of commit
+  ffe332b was seen to work in trial drt-trial only; no whole run has yet used it.
 * The imbalance at the top of the H-tree, which sets the east-edge inputs' slack (see the record
   of release 1.0).

@@ -57,6 +57,20 @@ closure-3       1      timing   +11.3      0.0          +3.3        -         - 
 closure-3       1      groute   -22.9      -0.29        -18.8       0         -     -      `Third closure pass <closure_3.rst>`_
 closure-3       1      eco      -132.3     -            -45.3       0         0     -      `Third closure pass <closure_3.rst>`_
 closure-3       1      signoff  -132.3     -4.94        -45.3       0         0     -      `Third closure pass <closure_3.rst>`_
+east-seed-2     1      place    -17.5      -0.04        not run     -         -     -      `Fourth closure pass <closure_4.rst>`_
+closure-6       1      timing   +11.3      0.0          +3.3        -         -     -      `Fourth closure pass <closure_4.rst>`_
+closure-6       1      groute   -22.9      -0.29        -18.8       0         -     -      `Fourth closure pass <closure_4.rst>`_
+closure-7       1      place    -17.5      -0.04        not run     -         -     -      `Fourth closure pass <closure_4.rst>`_
+closure-7       1      timing   +12.0      0.0          +3.2        -         -     -      `Fourth closure pass <closure_4.rst>`_
+closure-7       1      groute   stopped    -            -           -         -     -      `Fourth closure pass <closure_4.rst>`_
+hold-trial      1      timing   +12.0      0.0          +3.5        -         -     -      `Fourth closure pass <closure_4.rst>`_
+closure-8       1      timing   +12.0      0.0          +3.5        -         -     -      `Fourth closure pass <closure_4.rst>`_
+closure-8       1      groute   stopped    -            -           -         -     -      `Fourth closure pass <closure_4.rst>`_
+closure-9       1      timing   +11.3      0.0          +3.8        -         -     -      `Fourth closure pass <closure_4.rst>`_
+closure-9       1      groute   -7.9       -0.03        +0.4        0         -     -      `Fourth closure pass <closure_4.rst>`_
+closure-9       1      route    -23.7      -            -15.9       0         0     -      `Fourth closure pass <closure_4.rst>`_
+closure-9       1      eco      -58.7      -            +7.0        0         0     -      `Fourth closure pass <closure_4.rst>`_
+closure-9       1      signoff  -58.7      -1.37        +7.0        0         0     -      `Fourth closure pass <closure_4.rst>`_
 ==============  =====  =======  =========  ===========  ==========  ========  ====  =====  =================================
 
 Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up to rtl-fix,
@@ -64,6 +78,7 @@ Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up
 slack of ci-place-2 was -242 ps (TNS -14.3 ns); the table gives its global-route figures. The
 global route of grid-3pair overflowed and was stopped, so its figures are those before repair.
 
-``signoff.csv`` beside this table is written by ``signoff run signoff/l1d.toml --record`` (trial
-eco-trial, the second sign-off of its database) and holds the main figures that the sign-off
-check ``record`` compares later runs with.
+``signoff.csv`` beside this table is written by ``signoff run signoff/l1d.toml --record`` (run
+closure-9, inside its ``make signoff``) and holds the main figures that the sign-off check
+``record`` compares later runs with. The global routes of closure-7 and closure-8 were stopped by
+hand after 48 and 69 minutes without a result.

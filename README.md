@@ -17,14 +17,24 @@ passed and four open (slack, electrical, clocks and ir), and the `record` check 
 stale `runs/signoff.csv`, which that run then rewrote. The release carries the views of that
 routed database. The section *Release 1.0* below gives its figures.
 
-Since the release the power grid runs two M6 pairs along each feed row (commit 1d339c4), and the
-routed ECO stage works in rounds on the extraction of the last route. The best database since is
-that of trial eco-trial ([third closure pass](runs/closure_3.rst)). Its second sign-off, with
-`--record`, ended **SIGNOFF OPEN**: 27 checks passed, and only slack is open, at -61.3 ps of
-setup at SS on the L2 link's fill inputs and -62.7 ps on one `l2_req_data` output; electrical,
-clocks and ir now pass. `signoff/pending` lists only slack, and `runs/signoff.csv` holds that
-run's figures. Eco-trial is not a clean build: it continued grid-full's folder after detailed
-routing with later ECO code, as its record says.
+Since the release the power grid runs two M6 pairs along each feed row (commit 1d339c4), the
+routed ECO stage works in rounds on the extraction of the last route, and the hold repair sizes
+each delay cell to its endpoint and shares one among close loads (commit eb2ecd7). The closing
+run of the [fourth closure pass](runs/closure_4.rst), closure-9, is one `make signoff` in a clean
+clone of eb2ecd7. It ended **SIGNOFF FAIL**: 25 checks passed, slack is open (setup -58.7 ps at
+SS, output setup -35.6 ps) and electrical failed (44 pins over the slew limit at SS), which the
+pending list of eb2ecd7 did not name. Both come from the ECO stage ending on its first round:
+its two later rounds stopped on the router's DRT-1231 and were dropped. `signoff/pending` now
+lists slack and electrical with closure-9's figures, and `runs/signoff.csv` holds that run's
+figures. The best database remains that of trial eco-trial ([third closure
+pass](runs/closure_3.rst)), whose sign-off ended SIGNOFF OPEN with only slack open (-61.3 ps);
+eco-trial is not a clean build.
+
+Commit ffe332b, after closure-9, takes such a round again with the stopping flop's nets
+unrouted; trial drt-trial routed clean that way ([ECO record](runs/eco.rst)). No whole run has
+used it yet: run closure-10, `make signoff` continued in a copy of closure-9's folder at
+ffe332b, where make kept every stage before the ECO stage by its inputs, was in its ECO stage when
+this was written.
 
 RTL freeze is declared at commit 9a7f6ad: the RTL, the testbench and the outline derived from
 them (`doc/specification.rst`, Outline and utilization) are frozen from there. A later change to
@@ -39,35 +49,39 @@ The block is placed flat as one level, so there is no hierarchy to time flat.
 
 ## Targets and results
 
-Figures are from run release-1 at commit 8bedce8, or from trial eco-trial where the row says so (its
-layout flow is that of commit 19516fe; see the [third closure pass](runs/closure_3.rst)).
+Figures are from run closure-9 at commit eb2ecd7, the closing run of the fourth closure pass,
+unless the row names another run. Eco-trial's figures, from the flow of commit 19516fe, are in
+the [third closure pass](runs/closure_3.rst).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Load-hit throughput | at least 108.8 GB/s | 108.81 GB/s | release-1, sign-off bench | 8bedce8 |
-| Load-hit latency | at most 5 cycles | 4 cycles | release-1, sign-off bench | 8bedce8 |
-| Full-line store rate | 1 per 3 cycles at depth 1 | 3.00 cycles a line | release-1, sign-off bench | 8bedce8 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | every run; 100% lines, 98.8% branches; 30 of 30 and 19 of 20 | release-1, sign-off | 8bedce8 |
-| Cells | about 48,000 (estimate, locked ceiling 96,000) | 44,962 at synthesis, depth 1; 71,397 placed after layout | release-1, sign-off size | 8bedce8 |
-| Die area (locked goal) | 37,180 to 37,190 um2 | 37,185 um2 | release-1, sign-off goals | 8bedce8 |
-| Register names to the final netlist | the rtl check passes | pass | release-1, sign-off | 8bedce8 |
-| Clock insertion at SS, all sinks | aim about 300 ps | 447 to 574 ps, mean 529 ps (routed) | eco-trial, `scripts/clock_report.tcl` on its views' parasitics | 19516fe |
-| Port-register skew | within 58.8 ps of the mean, every corner | 48.7 ps at SS, 38.7 at TT, 33.5 at FF (0 of 5,058 over) | eco-trial, sign-off clocks | 19516fe |
-| Clock-pin slew at TT | at most 60 ps | 36.1 ps | eco-trial, sign-off clocks | 19516fe |
-| Hold delay cells | review row R28: 5,000 to 6,500 | 10,399 delay cells and 5,083 hold buffers | eco-trial, final netlist | 19516fe |
-| Global-route overflow | 0 | 0 | grid-full | 15c4f1b |
-| Setup at SS with OCV, routed | 0 | -61.3 ps (48 `l2_fill_data` endpoints), output -62.7 ps (`l2_req_data[173]`); met at TT and FF | eco-trial, sign-off slack | 19516fe |
-| Hold at SS, TT and FF, routed | 0 | met: +21.8, +7.4 and +1.4 ps | eco-trial, sign-off slack | 19516fe |
-| Slew, capacitance, fanout | Liberty and SDC limits; a buffer at every port | 0 pins over at every corner in both modes; every port buffered | eco-trial, sign-off electrical | 19516fe |
-| Static IR drop | at most 3% per rail (estimate) | 2.12% on VDD, 2.76% on VSS at 47.4 mW | eco-trial, sign-off ir | 19516fe |
-| Gate-level bench, equivalence, crossings | pass | pass, from random starts on the synthesized and the routed netlist | eco-trial, sign-off | 19516fe |
-| Routing, DRC, LVS | clean | no router marker; pass | eco-trial, sign-off | 19516fe |
-| SLVT share | at most 28% of cells | passes (`make slvt-share`) | eco-trial, own checks | 19516fe |
-| No shape on M8, M9, V7, V8 | none | none in GDS or DEF | eco-trial, `make check-layers` | 19516fe |
-| Scan shift through every chain | no wrong bit | 16 chains, 10,940 flops, `scan_out` gated and buffered | eco-trial, `make scan-shift` | 19516fe |
-| Floorplan and chains | pass | pass | eco-trial, `make check-floorplan` | 19516fe |
-| Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on release-1's released views, and on eco-trial's unreleased ones | release-1 and eco-trial, `make check-views` | 8bedce8, 19516fe |
+| Load-hit throughput | at least 108.8 GB/s | 108.81 GB/s | closure-9, sign-off bench | eb2ecd7 |
+| Load-hit latency | at most 5 cycles | 4 cycles | closure-9, sign-off bench | eb2ecd7 |
+| Full-line store rate | 1 per 3 cycles at depth 1 | 3.00 cycles a line | closure-9, sign-off bench | eb2ecd7 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 100% lines, 98.8% branches; 30 of 30 and 19 of 20 | closure-9, sign-off | eb2ecd7 |
+| Cells | about 48,000 (estimate, locked ceiling 96,000) | 44,962 at synthesis, depth 1; 39,056 logic cells in the final netlist by sign-off's count (buffers and ties aside) | closure-9, sign-off size | eb2ecd7 |
+| Die area (locked goal) | 37,180 to 37,190 um2 | 37,185 um2 | closure-9, sign-off goals | eb2ecd7 |
+| Register names to the final netlist | the rtl check passes | pass | closure-9, sign-off | eb2ecd7 |
+| Clock insertion at SS, all sinks | aim about 300 ps | 416.3 to 558.8 ps, mean 478.3 ps (routed) | closure-9, `make clock-report` on its views' parasitics | eb2ecd7 |
+| Port-register skew | within 58.8 ps of the mean, every corner | 52.9 ps at SS, 48.2 at TT, 45.0 at FF (0 of 5,058 over) | closure-9, sign-off clocks | eb2ecd7 |
+| Clock-pin slew at TT | at most 60 ps | 35.2 ps | closure-9, sign-off clocks | eb2ecd7 |
+| Hold delay cells | review row R28: 5,000 to 6,500 | 4,822 delay cells and 4,313 hold buffers, 9,135 in all (eco-trial: 15,482) | closure-9, final database | eb2ecd7 |
+| Global-route overflow | 0 | 0 | closure-9 | eb2ecd7 |
+| Setup at SS with OCV, routed | 0 | -58.7 ps (56 endpoints, tag pipe), output -35.6 ps (`l2_req_data[231]`); met at TT (+58.6 ps) and FF (+109.2 ps) | closure-9, sign-off slack | eb2ecd7 |
+| Hold at SS, TT and FF, routed | 0 | met: +26.2, +17.4 and +7.0 ps | closure-9, sign-off slack | eb2ecd7 |
+| Slew, capacitance, fanout | Liberty and SDC limits; a buffer at every port | slew: 44 pins over at SS, 24 at TT and FF, both modes; capacitance met; every port buffered | closure-9, sign-off electrical | eb2ecd7 |
+| Static IR drop | at most 3% per rail (estimate) | 1.98% on VDD, 2.76% on VSS at 46.9 mW | closure-9, sign-off ir | eb2ecd7 |
+| Gate-level bench, equivalence, crossings | pass | pass | closure-9, sign-off | eb2ecd7 |
+| Routing, DRC, LVS | clean | pass | closure-9, sign-off | eb2ecd7 |
+| SLVT share | at most 28% of cells | 4.9% SLVT (2,981 of 60,432 cells) | closure-9, own checks | eb2ecd7 |
+| No shape on M8, M9, V7, V8 | none | none in GDS or DEF | closure-9, `make check-layers` | eb2ecd7 |
+| Scan shift through every chain | no wrong bit | 16 chains, 10,940 flops, 0 wrong bits; `scan_out` gated low with `scan_en` low | closure-9, `make scan-shift` | eb2ecd7 |
+| Floorplan and chains | pass | pass | closure-9, `make check-floorplan` | eb2ecd7 |
+| Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on closure-9's unreleased views | closure-9, `make check-views` | eb2ecd7 |
 | CI (clean clone, empty HOME) | passes | 7 of 7 steps in 7 minutes | ci-171b20b | 171b20b |
+
+`make clock-report` ran in closure-9's folder after the run ended; its figures at TT and FF are
+in the [fourth closure pass](runs/closure_4.rst).
 
 Figures from the bench rest on the project's own models of the SRAM macros. Every figure on
 timing and power rests on abstract macros with a typical-only view and is an estimate.
@@ -90,25 +104,32 @@ Closed in the third closure pass, on eco-trial's database: slew and capacitance 
 later rounds delay the clock of early port registers; specification, Clock trees; review row
 R53) and static IR drop (the feed-row bundles of the grid).
 
+Closed in the fourth closure pass, in run closure-9: clocks (port-register skew and clock-pin
+slew, now in a clean run) and hold at every corner; the hold repair's delay cells fell from
+15,482 in eco-trial to 9,135.
+
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
-- Setup at SS: -61.3 ps on `l2_fill_data` into fill FIFO entries and -62.7 ps on the output
-  `l2_req_data[173]`. The placer spread the L2 link's 3,435 registers over the strip (x from 60
-  to 382 um, median 247 um; 234 in the east end), up to 325 um from their east-edge ports, so these paths carry 300 to 500 ps of wire inside the port budget, and
-  each new route of the ECO stage moves them by tens of picoseconds. A fence of those registers
-  at the east end stopped global placement (GPL-0305); placing them at the east edge is next
-  ([third closure pass](runs/closure_3.rst), [ECO record](runs/eco.rst)).
-- The ECO stage's later rounds: a third round stopped on DRT-1231 at an unchanged flop's
-  scan-enable pin, for a cause not yet found, and is dropped when that happens.
-- Hold cells: 15,482 against R28's 5,000 to 6,500.
-- Clock insertion: the east half of the H-tree arrives 50 to 100 ps after the west on routed
-  wires ([release record](runs/release_1.rst)); trials of legal tree nodes and of tap balancing
-  are recorded in [clock tree after global routing](runs/clock_tree_routing.rst), and neither is
-  in the flow.
-- Run closure-3, the first `make signoff` from a clean clone that ran in one invocation, took
-  later ECO rounds with a fault (they routed leaf clock nets again beside each change): SIGNOFF
-  OPEN with slack (hold -45.3 ps at FF), electrical and clocks open. The fault is out of the flow
-  (commit 78ca2d8), and the flow at HEAD has not yet run from a clean clone.
+- Setup at SS: -58.7 ps on 56 endpoints (worst through the tag pipe and a first-round ECO slew
+  buffer, captured on the east half of the H-tree 61 ps before its launch on the west half) and
+  -35.6 ps on the output `l2_req_data[231]`. Eco-trial, whose later ECO rounds ran, reached
+  -61.3 ps on `l2_fill_data` into fill FIFO entries placed up to 325 um from their east-edge
+  ports. Three attempts at those L2 paths have not closed them: rounds of routed repair (third
+  pass), a fence of the link's registers at the east end, which stopped global placement with
+  GPL-0305 (third pass), and seeding the port registers near the east edge before global
+  placement, after which global routing did not end within 48 and 69 minutes
+  ([fourth closure pass](runs/closure_4.rst)).
+- Slew: 44 pins over the limit at SS and 24 at TT and FF in closure-9, left by the first ECO
+  round's new route because both later rounds stopped on DRT-1231 and were dropped. The
+  router's cause and the retry of commit ffe332b are in the [ECO record](runs/eco.rst); the retry
+  routed clean in trial drt-trial, and no whole run has ended with it yet.
+- Hold cells: 9,135 against R28's 5,000 to 6,500; 4,258 of them come from the first ECO round's
+  `repair_timing -hold` with a 15 ps margin.
+- Clock insertion: mean 478.3 ps at SS over all sinks against the aim of about 300 ps; the east
+  half of the H-tree arrives 50 to 100 ps after the west on routed wires
+  ([release record](runs/release_1.rst)); trials of legal tree nodes and of tap balancing are
+  recorded in [clock tree after global routing](runs/clock_tree_routing.rst), and neither is in
+  the flow.
 
 ## Using the repository
 
@@ -127,7 +148,7 @@ Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) for the GDS, `xvfb-run` 
 | `make model` | Both Murphi models and their rule variants (about 12 minutes, outside CI) |
 | `make synth [STORE_BUFFER_DEPTH=N]` | Flat synthesis at the slow corner into `build/synth/` |
 | `make place`, `make cts`, `make timing`, `make shift-hold`, `make groute`, `make route`, `make final`, `make gds` | Layout stages into `build/back/` and `build/final/`, each from the saved database of the one before |
-| `make eco` | The routed ECO stage: repair of slew, setup and hold on extracted parasitics and a new detailed route of every net but the clock nets, then two more rounds of repair on the last extraction that route only the nets they change |
+| `make eco` | The routed ECO stage: repair of slew, setup and hold on extracted parasitics and a new detailed route of every net but the clock nets, then two more rounds of repair on the last extraction that route only the nets they change, each taken again up to twice when the router stops on DRT-1231 |
 | `make views [RUN=name]` | Hand-off views (GDS, abstract LEF, Liberty and SPEF per corner, netlists for timing and simulation, constraints of both modes) into `build/views/`, each headed with its commit and run |
 | `make check-views`, `make check-views-bad` | The own check of the views against the layout and the block's own timing, and its bad-input twin |
 | `make clock-report` | Clock insertion and skew over all sinks and over the port registers, at each corner, on the views' parasitics |
@@ -161,5 +182,8 @@ constraints) carry the header `commit 8bedce8, run release-1`.
 Work after the release: the power grid's feed-row bundles (commit 1d339c4), the fixed floorplan
 check (a22bebd), the ECO stage in rounds with the port-register clock delay (347100f to 78ca2d8),
 and the records and documents. The [third closure pass](runs/closure_3.rst) took them through
-global and detailed routing, the ECO stage and sign-off.
+global and detailed routing, the ECO stage and sign-off. The [fourth closure
+pass](runs/closure_4.rst) added the sized and shared hold repair (eb2ecd7) and the retry of an
+ECO round after DRT-1231 (ffe332b), and tried and left out the seeding of the L2 link's port
+registers (branch `east-seed`).
 
