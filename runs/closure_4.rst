@@ -45,7 +45,8 @@ Figure                   closure-6        east-seed-1      closure-7
 =======================  ===============  ===============  ===============
 Zone of the registers    none             east end and     tile 3's
                                           east half of     channel
-                                          tile 3's channel
+                                          tile 3's
+                                          channel
 Placed WNS (SS)          +9.3 ps          +25.1 ps         -17.5 ps
 Legalized HPWL           677,675 um       -                732,008 um
 Nets across the column   1,463            1,710            1,715
@@ -189,6 +190,10 @@ all others      pass: size, design, placement, structure, bench, equiv, grid, co
                 parasitics, corners, lvs, crossings, macros, rtl, power, gatesim, routing, drc,
                 mutants, exceptions, constrained, sdc, goals
 ==============  =============================================================================
+
+With the pending list of commit 642ac15, which names slack and electrical with closure-9's
+figures, ``signoff run signoff/l1d.toml --only slack,electrical`` on the same database (its own
+``--out``) ended ``SIGNOFF PARTIAL ... open: slack, electrical``: both rows match what fails.
 
 The worst setup path is no longer on the L2 link. It runs twelve levels through the tag pipe
 and an ECO slew buffer (``eco_slew_buffer19032``, ``BUFx4``) that drives 28 loads at 209 ps of
