@@ -78,7 +78,7 @@ the [third closure pass](runs/closure_3.rst).
 | Scan shift through every chain | no wrong bit | 16 chains, 10,940 flops, 0 wrong bits; `scan_out` gated low with `scan_en` low | closure-9, `make scan-shift` | eb2ecd7 |
 | Floorplan and chains | pass | pass | closure-9, `make check-floorplan` | eb2ecd7 |
 | Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on closure-9's unreleased views | closure-9, `make check-views` | eb2ecd7 |
-| CI (clean clone, empty HOME) | passes | 7 of 7 steps in 7 minutes | ci-171b20b | 171b20b |
+| CI (clean clone, empty HOME) | passes | 7 of 7 steps in 11 minutes, beside run closure-10 | ci-642ac15 | 642ac15 |
 
 `make clock-report` ran in closure-9's folder after the run ended; its figures at TT and FF are
 in the [fourth closure pass](runs/closure_4.rst).
