@@ -117,7 +117,7 @@ ECO_ENV = $(TREE_ENV) RCX_RULES=$(RCX_RULES)
 define run_polish
 	set -o pipefail; for attempt in 1 2 3; do \
 	  $(BACK_ENV) $(ECO_ENV) ECO_STEP=polish ECO_FROM=$(1) ECO_TO=$(2) ECO_ATTEMPT=$$attempt THREADS=$(ROUTE_THREADS) \
-	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(BACK)/logs/$(2)_$$attempt.log \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(BACK)/logs/$(2)_attempt$$attempt.log \
 	    || exit 1; \
 	done
 endef
