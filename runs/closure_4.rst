@@ -228,3 +228,85 @@ Against eco-trial (SS 447.2 to 574.3, mean 528.8) the mean insertion at SS is 50
 spread over all sinks 142 ps against 127 ps; the aim of about 300 ps at SS is still 178 ps away.
 The sign-off's own figure, the mean arrival over the port registers, is 445.4 ps at SS; the two
 differ in their parasitics and in what they average, and neither is adjusted to the other.
+
+Run closure-10
+--------------
+
+Run closure-10 is closure-9's folder, copied whole, with its checkout moved to commit ffe332b
+(the retry of a later ECO round after DRT-1231) and ``make signoff`` started again there with
+the same settings. Make kept every stage before the ECO stage by its inputs and ran the ECO
+stage, the final stage, the sign-off and the own checks again. It is not a clean build: it
+shares closure-9's stages up to detailed routing, which a clean clone of ffe332b would repeat,
+since the flow is the same there and each stage repeats exactly at a fixed thread count.
+
+==============================  ==================  ==================  ===========================
+ECO round (extracted)           Setup WNS (SS)      Hold WNS (FF)       Notes
+==============================  ==================  ==================  ===========================
+first                           -58.7 ps (57)       +7.0 ps             as closure-9; 44 slew pins
+                                                                        at SS
+second, attempt 1               stopped             stopped             DRT-1231 at
+                                                                        ``u_l2_link.oq_address[164]``
+                                                                        SE, as in closure-9
+second, attempt 2               -55.1 ps (26)       +8.6 ps             that flop's 4 nets unrouted;
+                                                                        no marker; 1 slew pin at SS
+third                           -36.5 ps (8)        +8.6 ps             first attempt, no marker;
+                                                                        1 slew pin at SS
+==============================  ==================  ==================  ===========================
+
+The ECO stage took 70 minutes: 34 for the first round with its extractions, 12 for the second
+round's first attempt, 9 for its second and 11 for the third round. The second round took the
+tag pipe path of closure-9 (its slew buffer with 28 loads) out of the worst paths; what remains
+at SS on the stage's own extraction is the L2 link again: the output ``l2_req_data[187]``
+(-36.5 ps), ``l2_fill_data[214]`` into the four fill FIFO entries (-21.1 to -20.3 ps) and
+``l2_req_credit`` into the credit counter (-17.2 ps). The one pin over the slew limit is the
+output of a slew buffer that the third round added (``eco_slew_buffer23398``, 394.6 ps at SS).
+In commit ffe332b the attempts of the third round wrote logs named ``12_eco_1.log`` to
+``12_eco_3.log`` and so overwrote the first round's log of the same name in this folder; commit
+3a96fc6 names them ``12_eco_attempt1.log`` and so on. The first round's figures above are from
+the stage's own reports, and its log is closure-9's, which the first round repeated.
+
+Its sign-off, with the pending list of ffe332b (slack only, with eco-trial's figures), ended::
+
+    SIGNOFF FAIL l1d (not signed off): 25 passed; failed: electrical; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+==============  =============================================================================
+Check           closure-10
+==============  =============================================================================
+slack           setup -22.0 ps at SS (6 of 24,375 endpoints: ``l2_fill_data[214]`` into the
+                four fill FIFO entries and ``l2_req_credit`` into the credit counter); output
+                setup -35.7 ps (2 endpoints, worst ``l2_req_data[187]``); setup met at TT
+                (+101.1 ps) and FF (+156.0 ps); hold met at SS (+26.4 ps), TT (+17.7 ps) and
+                FF (+8.6 ps); shift mode met
+electrical      1 pin over the 320 ps slew limit at SS in both modes
+                (``eco_slew_buffer23398/Y``, 394.6 ps); met at TT and FF; capacitance met;
+                every port buffered
+clocks          port registers within 52.0 ps of the mean at SS, 47.5 ps at TT and 44.3 ps at FF
+                (limit 58.8 ps, 0 of 5,058 over); clock-pin slew 35.1 ps at TT
+ir              2.00% on VDD, 2.76% on VSS at 46.9 mW (estimate)
+all others      pass, as in closure-9
+==============  =============================================================================
+
+Its ``--record`` wrote the ``runs/signoff.csv`` committed beside this record (setup slack
+-0.0357 ns, the worse of setup and output setup, and hold slack +0.0086 ns). The register of
+``l2_req_data[187]`` sits at x 35 um, 350 um from its port, and its output crosses the strip
+through four repeaters, 458 ps from the flop's output to the port. The final database holds 4,822
+delay cells and 4,324 hold buffers (9,146).
+
+With the pending list of the commit that follows this record, which names slack and electrical
+with closure-10's figures, ``signoff run signoff/l1d.toml --only slack,electrical`` on the same
+database (its own ``--out``) ended ``SIGNOFF PARTIAL ... open: slack, electrical``: both rows match what fails.
+
+``make clock-report`` in closure-10's folder after the run, in ps:
+
+==========  ==============================  ==============================
+Corner      All 10,901 sinks                5,049 port registers
+==========  ==============================  ==============================
+SS          418.3 to 559.4, mean 479.7      447.3 to 533.2, mean 476.5
+TT          336.6 to 446.7, mean 380.3      355.1 to 429.5, mean 377.2
+FF          288.9 to 381.4, mean 323.2      301.9 to 369.3, mean 320.2
+==========  ==============================  ==============================
+
+The own checks that followed in the same ``make signoff`` all passed, and each bad-input twin
+failed as it must: scan shift through the 16 chains (10,940 flops), four-state, SLVT share (5.0%
+of 60,519 cells), floorplan and chains, layers, and views (on closure-10's views, which are not
+released).

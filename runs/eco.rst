@@ -234,10 +234,12 @@ Open items
 ----------
 
 * Setup after the last round (-62.0 ps in eco-trial on the stage's own extraction, -58.7 ps in
-  closure-9), set by the L2 link's registers in the west tiles. A fence stopped global placement
+  closure-9, -36.5 ps in closure-10), set by the L2 link's registers in the west tiles. A fence stopped global placement
   (third closure pass); registers seeded near the east edge before global placement left global
   routing unfinished after 48 and 69 minutes (fourth closure pass).
 * The DRT-1231 stop on an unchanged flop's scan-enable pin in a later round: the retry of commit
-  ffe332b was seen to work in trial drt-trial only; no whole run has yet used it.
+  ffe332b took closure-9's second round through in trial drt-trial and in run closure-10 (second
+  attempt, no marker; fourth closure pass). The router's fault itself stays, and a round that
+  stops three times is still dropped.
 * The imbalance at the top of the H-tree, which sets the east-edge inputs' slack (see the record
   of release 1.0).

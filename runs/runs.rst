@@ -71,6 +71,9 @@ closure-9       1      groute   -7.9       -0.03        +0.4        0         - 
 closure-9       1      route    -23.7      -            -15.9       0         0     -      `Fourth closure pass <closure_4.rst>`_
 closure-9       1      eco      -58.7      -            +7.0        0         0     -      `Fourth closure pass <closure_4.rst>`_
 closure-9       1      signoff  -58.7      -1.37        +7.0        0         0     -      `Fourth closure pass <closure_4.rst>`_
+drt-trial       1      eco      -          -            -           -         0     -      `ECO stage <eco.rst>`_
+closure-10      1      eco      -36.5      -            +8.6        0         0     -      `Fourth closure pass <closure_4.rst>`_
+closure-10      1      signoff  -35.7      -0.12        +8.6        0         0     -      `Fourth closure pass <closure_4.rst>`_
 ==============  =====  =======  =========  ===========  ==========  ========  ====  =====  =================================
 
 Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up to rtl-fix,
@@ -79,6 +82,7 @@ slack of ci-place-2 was -242 ps (TNS -14.3 ns); the table gives its global-route
 global route of grid-3pair overflowed and was stopped, so its figures are those before repair.
 
 ``signoff.csv`` beside this table is written by ``signoff run signoff/l1d.toml --record`` (run
-closure-9, inside its ``make signoff``) and holds the main figures that the sign-off check
+closure-10, inside its ``make signoff``) and holds the main figures that the sign-off check
 ``record`` compares later runs with. The global routes of closure-7 and closure-8 were stopped by
-hand after 48 and 69 minutes without a result.
+hand after 48 and 69 minutes without a result. Sign-off TNS counts the setup endpoints of the
+functional mode at SS, without the output endpoints.

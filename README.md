@@ -9,7 +9,7 @@ of the GPU. The block is built on ASAP7 with the routing stack cut to M1 to M7, 
 4:1 strip of 385.776 by 96.390 um between the load-store unit (south) and the vector register
 file (north), with 8 data and 2 tag SRAM macros, placed flat.
 
-![Overview of trial eco-trial, the best database since release 1.0: macros in green, standard cells in grey, clock tree in red; the east end (right) is nearly empty](runs/eco_trial_small.png)
+![Overview of run closure-10, the last sign-off of the fourth closure pass: macros in green, standard cells in grey, clock tree in red; the east end (right) is nearly empty](runs/closure_10_small.png)
 
 The block is **not signed off**. Release 1.0 is commit 8bedce8, built and judged by run
 release-1, one `make signoff` and `make views` in a clean clone: SIGNOFF FAIL, with 24 checks
@@ -18,26 +18,30 @@ stale `runs/signoff.csv`, which that run then rewrote. The release carries the v
 routed database. The section *Release 1.0* below gives its figures.
 
 Since the release the power grid runs two M6 pairs along each feed row (commit 1d339c4), the
-routed ECO stage works in rounds on the extraction of the last route, and the hold repair sizes
-each delay cell to its endpoint and shares one among close loads (commit eb2ecd7). The closing
-run of the [fourth closure pass](runs/closure_4.rst), closure-9, is one `make signoff` in a clean
-clone of eb2ecd7. It ended **SIGNOFF FAIL**: 25 checks passed, slack is open (setup -58.7 ps at
-SS, output setup -35.6 ps) and electrical failed (44 pins over the slew limit at SS), which the
-pending list of eb2ecd7 did not name. Both come from the ECO stage ending on its first round:
-its two later rounds stopped on the router's DRT-1231 and were dropped. `signoff/pending` now
-lists slack and electrical with closure-9's figures, and `runs/signoff.csv` holds that run's
-figures. The best database remains that of trial eco-trial ([third closure
-pass](runs/closure_3.rst)), whose sign-off ended SIGNOFF OPEN with only slack open (-61.3 ps);
-eco-trial is not a clean build.
+routed ECO stage works in rounds on the extraction of the last route, the hold repair sizes each
+delay cell to its endpoint and shares one among close loads (commit eb2ecd7), and a later ECO
+round that the router stops with DRT-1231 is taken again with the stopping flop's nets unrouted
+(commit ffe332b). The [fourth closure pass](runs/closure_4.rst) ran two sign-offs:
 
-Commit ffe332b, after closure-9, takes such a round again with the stopping flop's nets
-unrouted; trial drt-trial routed clean that way ([ECO record](runs/eco.rst)). No whole run has
-used it yet: run closure-10, `make signoff` continued in a copy of closure-9's folder at
-ffe332b, where make kept every stage before the ECO stage by its inputs, was in its ECO stage when
-this was written.
+- Run closure-9, one `make signoff` in a clean clone of eb2ecd7: **SIGNOFF FAIL**, 25 checks
+  passed, slack open (setup -58.7 ps at SS) and electrical failed (44 slew pins at SS), because
+  both later ECO rounds stopped on DRT-1231 and were dropped.
+- Run closure-10, closure-9's folder moved to ffe332b and `make signoff` started again there, so
+  that make reran the ECO stage and everything after it: the later rounds went through (the
+  second on its second attempt), and the sign-off ended **SIGNOFF FAIL** with 25 checks passed,
+  slack open at -22.0 ps (six `l2_fill_data` and `l2_req_credit` endpoints) and -35.7 ps on the
+  output `l2_req_data[187]`, and electrical failed on one pin, the output of a slew buffer that
+  the last round added (394.6 ps at SS against 320 ps). Electrical was not on the pending list of
+  ffe332b. It is not a clean build, though its stages before the ECO stage are those a clean
+  clone of ffe332b repeats.
+
+`signoff/pending` now lists slack and electrical with closure-10's figures, and
+`runs/signoff.csv` holds that run's `--record`. Closure-10 is the nearest to closure so far:
+eco-trial ([third closure pass](runs/closure_3.rst)) ended SIGNOFF OPEN with only slack open but
+at -61.3 ps, on a database that continued another run's folder with later ECO code.
 
 RTL freeze is declared at commit 9a7f6ad: the RTL, the testbench and the outline derived from
-them (`doc/specification.rst`, Outline and utilization) are frozen from there. A later change to
+them (the specification, Outline and utilization) are frozen from there. A later change to
 `rtl/` needs a reason from a report, a review row or a failing test, and is made in `rtl/`
 directly, with the bench, coverage and mutants passing again. Such changes so far:
 
@@ -49,9 +53,11 @@ The block is placed flat as one level, so there is no hierarchy to time flat.
 
 ## Targets and results
 
-Figures are from run closure-9 at commit eb2ecd7, the closing run of the fourth closure pass,
-unless the row names another run. Eco-trial's figures, from the flow of commit 19516fe, are in
-the [third closure pass](runs/closure_3.rst).
+Figures are from run closure-10 at commit ffe332b, the last sign-off of the fourth closure pass,
+where the row names it, and otherwise from run closure-9 at commit eb2ecd7, the clean run whose
+folder closure-10 continued, which shares closure-10's RTL, netlist and stages up to detailed
+routing. Eco-trial's figures, from the
+flow of commit 19516fe, are in the [third closure pass](runs/closure_3.rst).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -62,26 +68,26 @@ the [third closure pass](runs/closure_3.rst).
 | Cells | about 48,000 (estimate, locked ceiling 96,000) | 44,962 at synthesis, depth 1; 39,056 logic cells in the final netlist by sign-off's count (buffers and ties aside) | closure-9, sign-off size | eb2ecd7 |
 | Die area (locked goal) | 37,180 to 37,190 um2 | 37,185 um2 | closure-9, sign-off goals | eb2ecd7 |
 | Register names to the final netlist | the rtl check passes | pass | closure-9, sign-off | eb2ecd7 |
-| Clock insertion at SS, all sinks | aim about 300 ps | 416.3 to 558.8 ps, mean 478.3 ps (routed) | closure-9, `make clock-report` on its views' parasitics | eb2ecd7 |
-| Port-register skew | within 58.8 ps of the mean, every corner | 52.9 ps at SS, 48.2 at TT, 45.0 at FF (0 of 5,058 over) | closure-9, sign-off clocks | eb2ecd7 |
-| Clock-pin slew at TT | at most 60 ps | 35.2 ps | closure-9, sign-off clocks | eb2ecd7 |
-| Hold delay cells | review row R28: 5,000 to 6,500 | 4,822 delay cells and 4,313 hold buffers, 9,135 in all (eco-trial: 15,482) | closure-9, final database | eb2ecd7 |
+| Clock insertion at SS, all sinks | aim about 300 ps | 418.3 to 559.4 ps, mean 479.7 ps (routed) | closure-10, `make clock-report` on its views' parasitics | ffe332b |
+| Port-register skew | within 58.8 ps of the mean, every corner | 52.0 ps at SS, 47.5 at TT, 44.3 at FF (0 of 5,058 over) | closure-10, sign-off clocks | ffe332b |
+| Clock-pin slew at TT | at most 60 ps | 35.1 ps | closure-10, sign-off clocks | ffe332b |
+| Hold delay cells | review row R28: 5,000 to 6,500 | 4,822 delay cells and 4,324 hold buffers, 9,146 in all (eco-trial: 15,482) | closure-10, final database | ffe332b |
 | Global-route overflow | 0 | 0 | closure-9 | eb2ecd7 |
-| Setup at SS with OCV, routed | 0 | -58.7 ps (56 endpoints, tag pipe), output -35.6 ps (`l2_req_data[231]`); met at TT (+58.6 ps) and FF (+109.2 ps) | closure-9, sign-off slack | eb2ecd7 |
-| Hold at SS, TT and FF, routed | 0 | met: +26.2, +17.4 and +7.0 ps | closure-9, sign-off slack | eb2ecd7 |
-| Slew, capacitance, fanout | Liberty and SDC limits; a buffer at every port | slew: 44 pins over at SS, 24 at TT and FF, both modes; capacitance met; every port buffered | closure-9, sign-off electrical | eb2ecd7 |
-| Static IR drop | at most 3% per rail (estimate) | 1.98% on VDD, 2.76% on VSS at 46.9 mW | closure-9, sign-off ir | eb2ecd7 |
-| Gate-level bench, equivalence, crossings | pass | pass | closure-9, sign-off | eb2ecd7 |
-| Routing, DRC, LVS | clean | pass | closure-9, sign-off | eb2ecd7 |
-| SLVT share | at most 28% of cells | 4.9% SLVT (2,981 of 60,432 cells) | closure-9, own checks | eb2ecd7 |
-| No shape on M8, M9, V7, V8 | none | none in GDS or DEF | closure-9, `make check-layers` | eb2ecd7 |
-| Scan shift through every chain | no wrong bit | 16 chains, 10,940 flops, 0 wrong bits; `scan_out` gated low with `scan_en` low | closure-9, `make scan-shift` | eb2ecd7 |
-| Floorplan and chains | pass | pass | closure-9, `make check-floorplan` | eb2ecd7 |
-| Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on closure-9's unreleased views | closure-9, `make check-views` | eb2ecd7 |
+| Setup at SS with OCV, routed | 0 | -22.0 ps (6 endpoints, `l2_fill_data[214]` and `l2_req_credit`), output -35.7 ps (`l2_req_data[187]`); met at TT (+101.1 ps) and FF (+156.0 ps) | closure-10, sign-off slack | ffe332b |
+| Hold at SS, TT and FF, routed | 0 | met: +26.4, +17.7 and +8.6 ps | closure-10, sign-off slack | ffe332b |
+| Slew, capacitance, fanout | Liberty and SDC limits; a buffer at every port | slew: 1 pin over at SS in both modes (394.6 ps), met at TT and FF; capacitance met; every port buffered | closure-10, sign-off electrical | ffe332b |
+| Static IR drop | at most 3% per rail (estimate) | 2.00% on VDD, 2.76% on VSS at 46.9 mW | closure-10, sign-off ir | ffe332b |
+| Gate-level bench, equivalence, crossings | pass | pass | closure-10, sign-off | ffe332b |
+| Routing, DRC, LVS | clean | pass | closure-10, sign-off | ffe332b |
+| SLVT share | at most 28% of cells | 5.0% SLVT (3,027 of 60,519 cells) | closure-10, own checks | ffe332b |
+| No shape on M8, M9, V7, V8 | none | none in GDS or DEF | closure-10, `make check-layers` | ffe332b |
+| Scan shift through every chain | no wrong bit | 16 chains, 10,940 flops, 0 wrong bits; `scan_out` gated low with `scan_en` low | closure-10, `make scan-shift` | ffe332b |
+| Floorplan and chains | pass | pass | closure-10, `make check-floorplan` | ffe332b |
+| Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on closure-10's unreleased views | closure-10, `make check-views` | ffe332b |
 | CI (clean clone, empty HOME) | passes | 7 of 7 steps in 11 minutes, beside run closure-10 | ci-642ac15 | 642ac15 |
 
-`make clock-report` ran in closure-9's folder after the run ended; its figures at TT and FF are
-in the [fourth closure pass](runs/closure_4.rst).
+`make clock-report` ran in the folders of closure-9 and closure-10 after each run ended; the
+figures at TT and FF are in the [fourth closure pass](runs/closure_4.rst).
 
 Figures from the bench rest on the project's own models of the SRAM macros. Every figure on
 timing and power rests on abstract macros with a typical-only view and is an estimate.
@@ -104,28 +110,29 @@ Closed in the third closure pass, on eco-trial's database: slew and capacitance 
 later rounds delay the clock of early port registers; specification, Clock trees; review row
 R53) and static IR drop (the feed-row bundles of the grid).
 
-Closed in the fourth closure pass, in run closure-9: clocks (port-register skew and clock-pin
-slew, now in a clean run) and hold at every corner; the hold repair's delay cells fell from
-15,482 in eco-trial to 9,135.
+Closed in the fourth closure pass: clocks (port-register skew and clock-pin slew) and hold at
+every corner, in the clean run closure-9 and again in closure-10; the hold cells fell from 15,482
+in eco-trial to 9,146; the ECO stage's later rounds go through DRT-1231 stops.
 
 Open, each with its figure and cause in `signoff/pending` and `runs/`:
 
-- Setup at SS: -58.7 ps on 56 endpoints (worst through the tag pipe and a first-round ECO slew
-  buffer, captured on the east half of the H-tree 61 ps before its launch on the west half) and
-  -35.6 ps on the output `l2_req_data[231]`. Eco-trial, whose later ECO rounds ran, reached
-  -61.3 ps on `l2_fill_data` into fill FIFO entries placed up to 325 um from their east-edge
-  ports. Three attempts at those L2 paths have not closed them: rounds of routed repair (third
-  pass), a fence of the link's registers at the east end, which stopped global placement with
-  GPL-0305 (third pass), and seeding the port registers near the east edge before global
-  placement, after which global routing did not end within 48 and 69 minutes
-  ([fourth closure pass](runs/closure_4.rst)).
-- Slew: 44 pins over the limit at SS and 24 at TT and FF in closure-9, left by the first ECO
-  round's new route because both later rounds stopped on DRT-1231 and were dropped. The
-  router's cause and the retry of commit ffe332b are in the [ECO record](runs/eco.rst); the retry
-  routed clean in trial drt-trial, and no whole run has ended with it yet.
-- Hold cells: 9,135 against R28's 5,000 to 6,500; 4,258 of them come from the first ECO round's
-  `repair_timing -hold` with a 15 ps margin.
-- Clock insertion: mean 478.3 ps at SS over all sinks against the aim of about 300 ps; the east
+- Setup at SS: -22.0 ps on six `l2_fill_data[214]` and `l2_req_credit` endpoints and -35.7 ps
+  on the output `l2_req_data[187]` in closure-10, whose register sits 350 um from its east-edge
+  port. The L2 link's port registers are placed across the strip, so these paths carry up to
+  460 ps of wire and repeaters inside the port budgets, and each new route of the ECO stage
+  moves them by tens of picoseconds. Three attempts at placing those registers have not closed
+  it: rounds of routed repair (third pass), a fence of the link's registers at the east end,
+  which stopped global placement with GPL-0305 (third pass), and seeding the port registers near
+  the east edge before global placement, after which global routing did not end within 48 and
+  69 minutes ([fourth closure pass](runs/closure_4.rst)).
+- Slew: one pin over the limit at SS in closure-10, the output of a slew buffer that the ECO
+  stage's last round added on estimated wires (394.6 ps against 320 ps); no later round repairs
+  it. The DRT-1231 stops that left 44 such pins in closure-9 are taken by the retry of commit
+  ffe332b ([ECO record](runs/eco.rst)).
+- Hold cells: 9,146 against R28's 5,000 to 6,500 in closure-10; about 4,260 of them come from
+  the first ECO round's `repair_timing -hold` with a 15 ps margin.
+- Clock insertion: mean 479.7 ps at SS over all sinks in closure-10 against the aim of about
+  300 ps; the east
   half of the H-tree arrives 50 to 100 ps after the west on routed wires
   ([release record](runs/release_1.rst)); trials of legal tree nodes and of tap balancing are
   recorded in [clock tree after global routing](runs/clock_tree_routing.rst), and neither is in
