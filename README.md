@@ -84,7 +84,7 @@ flow of commit 19516fe, are in the [third closure pass](runs/closure_3.rst).
 | Scan shift through every chain | no wrong bit | 16 chains, 10,940 flops, 0 wrong bits; `scan_out` gated low with `scan_en` low | closure-10, `make scan-shift` | ffe332b |
 | Floorplan and chains | pass | pass | closure-10, `make check-floorplan` | ffe332b |
 | Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on closure-10's unreleased views | closure-10, `make check-views` | ffe332b |
-| CI (clean clone, empty HOME) | passes | 7 of 7 steps in 11 minutes, beside run closure-10 | ci-642ac15 | 642ac15 |
+| CI (clean clone, empty HOME) | passes | 7 of 7 steps in 10 minutes | ci-c10c9cd | c10c9cd |
 
 `make clock-report` ran in the folders of closure-9 and closure-10 after each run ended; the
 figures at TT and FF are in the [fourth closure pass](runs/closure_4.rst).
