@@ -11,7 +11,9 @@ VIEWS_CORNERS := slow typical fast
 RCX_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # Commit and run named in every view
-VIEWS_COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- || echo -dirty)
+# Run records under runs/ (the sign-off's --record among them) change no view, so they leave the
+# commit clean.
+VIEWS_COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!runs' || echo -dirty)
 RUN ?= $(VIEWS_COMMIT)
 
 VIEW_FILES := $(VIEWS)/l1d.gds $(VIEWS)/l1d.lef $(VIEWS)/l1d.v $(VIEWS)/l1d_sim.v $(VIEWS)/l1d_func.sdc \
