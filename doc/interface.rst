@@ -262,12 +262,18 @@ Address   Name               Domain  Access   Fields
 ========  =================  ======  =======  ===========================================================
 0x000     ``ID``             APB     RO       [31:0] 0x4C31_4401.
 0x004     ``CTRL``           APB     RW       [0] ``NO_ALLOCATE``: load misses return data without installing. Reset 0.
-0x008     ``COMMAND``        core    RW       Write [0] ``INVALIDATE`` (as a system-scope acquire, in its own slot), [1] ``CLEAR_ERRORS`` (clears ``ACK_ERROR`` and ``PARITY_LOG``). The write completes once the core has carried it out. Read returns 0 without error, also during a core reset.
+0x008     ``COMMAND``        core    RW       Write [0] ``INVALIDATE`` (as a system-scope acquire, in its own slot), [1] ``CLEAR_ERRORS`` (clears ``ACK_ERROR`` and ``PARITY_LOG``), [2] ``CLEAR_COUNTERS`` (zeroes ``LOAD_HITS`` and ``LOAD_MISSES``, present from release 1.2). The write completes once the core has carried out every bit set. Read returns 0 without error, also during a core reset.
 0x010     ``STATUS``         core    RO       [0] ``LINK_UP``, [1] ``ACK_ERROR``, [2] ``PARITY_ERROR`` (a parity error is logged), [21:12] agent counter, [31:22] system counter.
 0x014     ``PARITY_LOG``     core    RO       [5:0] set and [7:6] way of the first error since clear, [15:8] error count, saturating at 255.
-0x018     ``LOAD_HITS``      core    RO       [31:0] load hits since reset, wrapping.
-0x01C     ``LOAD_MISSES``    core    RO       [31:0] load misses since reset, wrapping.
+0x018     ``LOAD_HITS``      core    RO       [31:0] load hits since the last core reset or ``CLEAR_COUNTERS``, wrapping.
+0x01C     ``LOAD_MISSES``    core    RO       [31:0] load misses since the last core reset or ``CLEAR_COUNTERS``, wrapping.
 ========  =================  ======  =======  ===========================================================
+
+``CLEAR_COUNTERS`` takes effect at one core clock edge. At most one load is counted in a cycle,
+and a load counted in the cycle that ends at that edge is counted after the clear, so its counter
+restarts at 1 and the other at 0. A write that sets several ``COMMAND`` bits carries them all out
+before it completes. Both clears take effect in the same cycle, no later than the ``INVALIDATE``
+slot. Before release 1.2, bit 2 is ignored.
 
 ``CTRL`` reaches the core through two-flop synchronizers of static bits. Change it only while no
 load is in flight if you need a sharp boundary, since the core sees a new value 2 to 3 cycles

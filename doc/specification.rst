@@ -192,6 +192,13 @@ the lowest-numbered faulty way of the first error since it was last cleared. ``C
 clears the whole log, set and way included. ``LOAD_HITS``, ``LOAD_MISSES`` and the parity log are
 updated as the slot leaves the data stage, so a stalled slot counts once.
 
+``CLEAR_COUNTERS`` (``COMMAND`` bit 2, from release 1.2) zeroes ``LOAD_HITS`` and ``LOAD_MISSES``
+at the core clock edge that ends its one-cycle pulse (``command_clear_counters``). At most one load
+leaves the data stage in a cycle. A load that leaves it in the pulse's cycle is counted after the
+clear, so its counter restarts at 1 and the other at 0. Loads that left the data stage in earlier
+cycles are cleared, and later loads count from there. A parity error in the cycle of a
+``CLEAR_ERRORS`` pulse is logged after that clear in the same way.
+
 A miss that finds allocation off (``CTRL.NO_ALLOCATE``), another miss register already fetching
 its line, or every way of its set pending, becomes return-only. Its fill returns the data and
 installs nothing.
@@ -370,15 +377,19 @@ APB handshake
 ~~~~~~~~~~~~~
 
 The APB side holds the request level and the core side the acknowledge level. The request word is
-a read or command flag and a two-bit field, which names the register for a read and carries the
-command bits for a write. It is loaded at the setup edge, one APB cycle before the request rises,
-and it has no reset, so a reset never changes it while the core may sample it. When the core sees
-the request it captures the word, takes a snapshot of the addressed status word and raises the
-acknowledge. For ``INVALIDATE`` it holds ``command_invalidate`` until the request stage issues the
-invalidate slot (``command_taken``), and only then raises the acknowledge. ``CLEAR_ERRORS`` is a
-one-cycle pulse. The APB side completes the access when it sees the acknowledge and lowers the
-request, the core lowers the acknowledge once the request has fallen, and a new request rises only
-after the acknowledge has fallen.
+a read or command flag and a three-bit field (two bits before release 1.2). The field's lower two
+bits name the register for a read, and all three carry the command bits for a write. The word is
+loaded at the setup edge, one APB cycle before the request rises, and it has no reset, so a reset
+never changes it while the core may sample it. When the core sees the request it captures the
+word, takes a snapshot of the addressed status word and raises the acknowledge. ``CLEAR_ERRORS``
+and ``CLEAR_COUNTERS`` are one-cycle pulses in the cycle after the capture. For ``INVALIDATE`` the
+core holds ``command_invalidate`` from that cycle until the request stage issues the invalidate
+slot (``command_taken``), and only then raises the acknowledge. A write with several command bits
+set carries them all out in one handshake. Its clear pulses come together, no later than the
+invalidate slot, so loads that leave the data stage between the clear and the invalidate slot are
+counted. The APB side completes the access when it sees the acknowledge and lowers the request,
+the core lowers the acknowledge once the request has fallen, and a new request rises only after
+the acknowledge has fallen.
 
 The handshake returns to zero rather than toggling. A reset sets a toggle to 0, which looks like a
 finished transfer whenever the pending toggle value is 0. A level that returns to zero can only be
@@ -394,9 +405,9 @@ both halves.
    * - ``ID``, ``CTRL`` or ``COMMAND`` read, ``CTRL`` write, write to a read-only register,
        unmapped address, core-register access refused during a core reset
      - 0
-   * - Core-register read or ``CLEAR_ERRORS`` write, ``func`` clocks
+   * - Core-register read, ``CLEAR_ERRORS`` or ``CLEAR_COUNTERS`` write, ``func`` clocks
      - Exactly 4 (6 APB cycles with the setup phase)
-   * - Core-register read or ``CLEAR_ERRORS`` write, both clocks at 100 MHz
+   * - Core-register read, ``CLEAR_ERRORS`` or ``CLEAR_COUNTERS`` write, both clocks at 100 MHz
      - 9 in simulation, about 14 at worst
    * - ``INVALIDATE`` write
      - As ``CLEAR_ERRORS``, plus the wait for the invalidate slot

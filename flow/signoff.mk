@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SLVT_LIMIT_PCT := 28
 
-.PHONY: signoff signoff-command own-checks slvt-share slvt-share-bad
+.PHONY: signoff signoff-command signoff-command-eco1 own-checks slvt-share slvt-share-bad
 
 # SLVT share of the final netlist
 slvt-share: $(FINAL)/l1d.v
@@ -34,9 +34,12 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
 
-# Rebuild to GDS, then run the command and the own checks, each whatever the other gave
-signoff: $(FINAL)/l1d.gds
+# Rebuild the release and its ECO to GDS, then run the command on both configurations and the own
+# checks on both layouts, each whatever the others gave
+signoff: $(FINAL)/l1d.gds $(ECO1_FINAL)/l1d.gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory signoff-command-eco1 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	exit $$status

@@ -1,9 +1,10 @@
 # Hand-off views
 
 FINAL ?= $(BUILD)/final
+VIEWS_FINAL ?= $(FINAL)
 KIT ?= $(BUILD)/kit
 OPENROAD ?= openroad
-VIEWS_DB ?= $(FINAL)/l1d.odb
+VIEWS_DB ?= $(VIEWS_FINAL)/l1d.odb
 VIEWS ?= $(BUILD)/views
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_CHECK := $(VIEWS)/check
@@ -37,7 +38,7 @@ $(VIEWS_WORK)/%.inputs: FORCE
 $(VIEWS_WORK)/lef.inputs $(VIEWS_WORK)/parasitics.inputs $(VIEWS_WORK)/netlist.inputs: FROM_FINAL = $(VIEWS_DB)
 $(VIEWS_WORK)/lef.inputs $(VIEWS_WORK)/netlist.inputs: flow/views.tcl
 $(VIEWS_WORK)/parasitics.inputs: flow/views.tcl $(RCX_RULES)
-$(VIEWS_WORK)/gds.inputs: FROM_FINAL = $(FINAL)/l1d.gds
+$(VIEWS_WORK)/gds.inputs: FROM_FINAL = $(VIEWS_FINAL)/l1d.gds
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(VIEWS_WORK)/timing_$(corner).inputs: FROM_FINAL = $(VIEWS_DB)))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(VIEWS_WORK)/timing_$(corner).inputs: flow/views.tcl \
   $(VIEWS_WORK)/l1d.spef $(VIEWS_WORK)/l1d_func_model.sdc $(KIT)/$(corner).libs $(shell cat $(KIT)/$(corner).libs 2>/dev/null)))
@@ -117,7 +118,7 @@ $(VIEWS)/%.sdc: constraints/%.sdc $(VIEWS_WORK)/header.txt
 # Copy the layout
 # GDS has no comment, so its copy stays byte for byte the final one.
 $(VIEWS)/l1d.gds: $(VIEWS_WORK)/gds.inputs
-	cp $(FINAL)/l1d.gds $@
+	cp $(VIEWS_FINAL)/l1d.gds $@
 
 # Remove the views
 views-clean:
@@ -138,7 +139,7 @@ check-views:
 # Compare the abstract's outline, pins and layers with the DEF
 check-views-lef: $(VIEWS)/l1d.lef scripts/check_views_lef.tcl
 	@mkdir -p $(VIEWS_CHECK)
-	set -o pipefail; tclsh scripts/check_views_lef.tcl $< $(FINAL)/l1d.def "$(VIEWS_ROUTING_LAYERS)" 2>&1 \
+	set -o pipefail; tclsh scripts/check_views_lef.tcl $< $(VIEWS_FINAL)/l1d.def "$(VIEWS_ROUTING_LAYERS)" 2>&1 \
 	  | tee $(VIEWS_CHECK)/lef.log
 
 # Time the block's ports at one corner on the handed-off parasitics
@@ -166,7 +167,7 @@ check-views-bad: $(VIEWS)/l1d.lef $(VIEWS)/l1d_slow.lib $(VIEWS_CHECK)/port_timi
                  tests/cases/changed_arc.tcl
 	@mkdir -p $(VIEWS_BAD)
 	tclsh tests/cases/moved_pin.tcl $(VIEWS)/l1d.lef $(VIEWS_BAD)/l1d_moved_pin.lef
-	tclsh scripts/check_views_lef.tcl $(VIEWS_BAD)/l1d_moved_pin.lef $(FINAL)/l1d.def "$(VIEWS_ROUTING_LAYERS)" \
+	tclsh scripts/check_views_lef.tcl $(VIEWS_BAD)/l1d_moved_pin.lef $(VIEWS_FINAL)/l1d.def "$(VIEWS_ROUTING_LAYERS)" \
 	  > $(VIEWS_BAD)/lef.log 2>&1; status=$$?; cat $(VIEWS_BAD)/lef.log; \
 	  if [ $$status -ne 1 ]; then echo "check_views_lef did not fail on the moved pin"; exit 1; fi
 	test "$$(grep -c '^FAIL' $(VIEWS_BAD)/lef.log)" -eq 2

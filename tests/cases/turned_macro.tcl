@@ -1,6 +1,6 @@
 # Placed database with one data macro turned the wrong way
 
-read_db $::env(BACK_DIR)/6_placed.odb
+read_db [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : "$::env(BACK_DIR)/6_placed.odb"}]
 
 # Turn the low macro of bank 0 so its pins face away from the channel
 foreach inst [[ord::get_db_block] getInsts] {
