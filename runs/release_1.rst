@@ -124,6 +124,9 @@ chain's buffer is removed. Scan shift, four-state, SLVT share, layers and the vi
 and each bad-input twin failed as it must. ``make views`` wrote every view with the header
 ``commit 8bedce8, run release-1``.
 
+.. image:: overview_small.png
+   :alt: Overview of release 1.0 (run release-1)
+
 Clock arrival from the ``core_clk`` port on the views' parasitics (``make clock-report``), in ps:
 
 ==========  ==============================  ==============================

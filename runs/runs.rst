@@ -6,7 +6,8 @@ Each row is one run of the flow on the full block. Slack is setup at the slow co
 ideal; from the clock trees on they are propagated and hold is the worst of the slow and fast
 corners. Placed slack uses placement parasitics, global-route slack global-route parasitics, and
 sign-off slack the extracted ones. Records of the runs that decided something are beside this
-table.
+table, and the `closure history <closure_history.rst>`_ ties them together from RTL freeze to
+sign-off.
 
 ==============  =====  =======  =========  ===========  ==========  ========  ====  =====  =================================
 Run             Depth  Stage    WNS (ps)   TNS (ns)     Hold        Overflow  DRC   Util   Record
