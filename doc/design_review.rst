@@ -482,3 +482,36 @@ test or run that covers it.
        The claim about the port budgets is withdrawn.
      - Trial eco-trial: sign-off's clocks check (no port register over the limit at SS, TT or
        FF) and hold met at every corner in both modes on its final database.
+   * - R54
+     - ECO 1, ``COMMAND`` bit 2 (``CLEAR_COUNTERS``), worked through the requirements and the
+       specification alone, without the RTL or the bench. The first text said the counter of a load
+       in the clear's own cycle "reads 1", though a later read also sees later loads. It did not
+       say that at most one load is counted in a cycle, gave no order between the clears and a
+       held ``INVALIDATE`` in one write, and said "since reset" without naming the core reset. The
+       older statement that an APB reset may be as short as 2 APB cycles breaks "at most once",
+       since the core half could capture the held request word again.
+     - medium
+     - The specification and the interface give the rule once each: the counter of a load counted
+       in the clear's cycle restarts at 1 and the other at 0, at most one load is counted a cycle,
+       both clears come in the cycle after the capture and no later than the invalidate slot, and
+       the counters count since the last core reset or clear. The APB reset's own need is given as
+       about 37 ns in ``func``, within the specified 50 ns. A write cut short by a reset may have
+       carried out its clears without its ``INVALIDATE``. An APB access phase that outlasts an APB
+       reset is still not described.
+     - Bench run test=apb on the patched copy (``make eco1-bench``): a clear swept over 18 offsets
+       in a stream of hits and misses, the exact clear cycle found over 26 offsets through the
+       parity log of a ``0x6`` write, a ``0x7`` write with all three effects checked, and a ``0x4``
+       write refused during a core reset. The case fails on release 1.1's RTL, where bit 2 is
+       ignored.
+   * - R55
+     - The sign-off's mutants check leaves one control mutant alive: ``u_tag_pipe.load_hits[31]``
+       stuck at 0. No bench run counts 2\ :sup:`31` loads, so bit 31 never rises.
+     - minor
+     - No test kills it. A directed case would have to start the counter near its wrap, and the
+       bench can reach the counter only through loads and APB reads: the sign-off's bench rules
+       forbid a reference into the design (no force or deposit), ``LOAD_HITS`` is read-only, and
+       ``CLEAR_COUNTERS`` (ECO 1) only zeroes it. Counting up to bit 31 at one load a cycle takes
+       2\ :sup:`31` cycles, hours of simulation against the 40 s that all bench runs share. The
+       mutant stays listed.
+     - Sign-off mutants check of runs closure-14 and release-1.1 (19 of 20 control mutants). On
+       the patched copy of ECO 1 the draw differs, and all 20 control mutants were caught.

@@ -303,7 +303,7 @@ After ``core_rst_n`` rises, ``lsu_req_ready`` rises within 8 cycles, once the co
 synchronizers have refilled, and a request can be accepted at that edge. The L2 link rises 16
 cycles after the core domain leaves reset. A command write that completed without
 ``apb_pslverr`` was carried out exactly once. A command write cut short by a reset of either domain
-was carried out at most once.
+was carried out at most once. Its clears may have been carried out without its ``INVALIDATE``.
 
 Scan
 ----

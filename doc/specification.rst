@@ -458,7 +458,10 @@ limits with margin:
   handshake, and that must happen before the core half leaves reset. In ``func`` this is about
   41 ns. In simulation a core reset of 35 ns failed and one of 41 ns passed.
 * An APB reset must last longer than about 5 core cycles, so that the core sees it and clears its
-  half of the handshake before the APB side leaves reset, and at least 2 APB cycles.
+  half of the handshake before the APB side leaves reset. It must also last long enough for the
+  APB side to lower its request (up to 4 APB cycles) before the core half leaves reset, about 3
+  core cycles after ``apb_rst_n`` rises, or the core could capture the held word again. In
+  ``func`` this is about 37 ns.
 
 Scan and clock gating
 ---------------------

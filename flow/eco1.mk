@@ -73,8 +73,11 @@ $(ECO1)/2_repaired.odb: flow/eco1.tcl $(ECO1)/1_patched.odb
 $(ECO1_FINAL)/l1d.odb $(ECO1_FINAL)/l1d.def $(ECO1_FINAL)/l1d.v &: flow/eco1.tcl $(ECO1)/2_repaired.odb
 	$(call run_eco1,final,ECO1_STEP=final ECO1_FROM=2_repaired FINAL_DIR=$(ECO1_FINAL),3_final)
 
+# The inner make runs the stream-out rule of flow/final.mk, so this rule stays out of it.
+ifneq ($(FINAL_DIR),$(ECO1_FINAL))
 $(ECO1_FINAL)/l1d.gds: $(ECO1_FINAL)/l1d.def
 	$(MAKE) --no-print-directory FINAL_DIR=$(ECO1_FINAL) $@
+endif
 
 eco1-clean:
 	rm -rf $(ECO1)

@@ -289,7 +289,12 @@ proc stitch_new_registers {chains_in chains_out chain_limit} {
         if {$flop eq "NULL"} {
           error "eco1: chain flop [lindex $flops $position] is missing"
         }
+        # Prefer a flop on the same clock net, since a link between branches of the tree is a
+        # hold path across them
         set d [distance $inst $flop]
+        if {[[$flop findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+          incr d [expr {1000 * $::dbu}]
+        }
         if {$best_chain < 0 || $d < $best_distance} {
           lassign [list [dict get $chain number] $position $d] best_chain best_position best_distance
         }
@@ -307,8 +312,9 @@ proc stitch_new_registers {chains_in chains_out chain_limit} {
     [$after findITerm SI] connect [[$inst findITerm QN] getNet]
     dict set chain flops [linsert $flops [expr {$best_position + 1}] [string map {\\ {}} [$inst getName]]]
     lset chains $best_chain $chain
-    puts [format "eco1: %s on chain %d after %s, %.1f um away" [$inst getName] $best_chain [$before getName] \
-      [expr {double($best_distance) / $::dbu}]]
+    puts [format "eco1: %s on chain %d after %s, %.1f um away, on %s clock net" [$inst getName] $best_chain \
+      [$before getName] [expr {double([distance $inst $before]) / $::dbu}] \
+      [expr {[[$before findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet] ? "the same" : "another"}]]
   }
   set channel [open $chains_out w]
   puts $channel "# chain clock scan_in scan_out flops, then the flops from scan_in to scan_out"
@@ -322,16 +328,101 @@ proc stitch_new_registers {chains_in chains_out chain_limit} {
   close $channel
 }
 
-# Buffer the new loads of each net over the slew limit
-# The cones' cells hang on released nets as extra loads. repair_design would resize released
-# drivers, which the ECO leaves as they are, so the new loads of such a net get a buffer of their
-# own at their center, and a net that a new cell drives gets a buffer behind that cell.
-proc buffer_new_loads {corner report} {
+# Route the nets that changed since record_layout, then fill the rows
+proc route_changes {name} {
+  global_route -end_incremental
+  set touched [changed_nets]
+  dict for {net_name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_globally $touched $::back_dir/reports/${name}_congestion.rpt
+  check_guides
+  route_in_detail $name
+  check_release_cells
+  fill_rows
+}
+
+# Give the new loads of a released net a buffer of their own
+# The buffer stands halfway between the driver and the loads' center, so the released net gains
+# one small input and a short branch.
+proc buffer_new_loads {net master} {
+  set driver ""
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[is_new [$iterm getInst]]} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      lassign [$iterm getAvgXY] placed x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    return 0
+  }
+  lassign [$driver getAvgXY] placed driver_x driver_y
+  set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0 / $::dbu}]
+  set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0 / $::dbu}]
+  insert_buffer -load_pins [get_pins $loads] -buffer_cell $master -location [list $x $y] \
+    -buffer_name eco1_load_buffer -net_name eco1_load_net
+  return 1
+}
+
+# Released nets that drive new cells, by name
+proc nets_to_new_cells {} {
+  set nets {}
+  foreach inst [[block] getInsts] {
+    if {![is_new $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && ![is_new [$other getInst]]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Take the new loads off released nets with little setup slack
+# The cones hang on released nets, some of them on the release's worst paths (skid_valid, whose
+# net is the data stage's advance, lost 13 ps in a trial with a BUFx6f added to it).
+proc isolate_critical_nets {margin} {
+  set isolated 0
+  dict for {name net} [nets_to_new_cells] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slack [get_property $pin slack_max]
+        if {$slack < $margin} {
+          incr isolated [buffer_new_loads $net BUFx2_ASAP7_75t_R]
+        }
+      }
+    }
+  }
+  puts "eco1: new loads of $isolated released nets under $margin ps of setup slack buffered"
+}
+
+# Buffer the nets over the slew limit that carry new cells
+# repair_design would resize released drivers, which the ECO leaves as they are. A released net
+# gets a buffer for its new loads, and a new cell's net a buffer behind that cell.
+proc repair_new_slew {corner report} {
   set block [block]
   set buffered {}
   foreach pin [slew_pins $corner $report] {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    set inst [$block findInst [db_name $inst_name]]
     if {$inst eq "NULL"} {
       set inst [$block findInst $inst_name]
     }
@@ -341,17 +432,9 @@ proc buffer_new_loads {corner report} {
     }
     dict set buffered [$net getName] 1
     set driver ""
-    set loads {}
-    set xs {}
-    set ys {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
-      } elseif {[is_new [$iterm getInst]]} {
-        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        lassign [$iterm getAvgXY] placed x y
-        lappend xs $x
-        lappend ys $y
       }
     }
     if {$driver ne "" && [is_new $driver]} {
@@ -359,13 +442,7 @@ proc buffer_new_loads {corner report} {
       insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R \
         -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
         -buffer_name eco1_slew_buffer -net_name eco1_slew_net
-    } elseif {[llength $loads] > 0} {
-      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($::dbu)}]
-      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($::dbu)}]
-      insert_buffer -load_pins [get_pins $loads] \
-        -buffer_cell BUFx4f_ASAP7_75t_R -location [list $x $y] \
-        -buffer_name eco1_slew_buffer -net_name eco1_slew_net
-    } else {
+    } elseif {![buffer_new_loads $net BUFx4f_ASAP7_75t_R]} {
       error "eco1: $pin is over the slew limit on a net without new cells"
     }
   }
@@ -440,19 +517,7 @@ if {$step eq "apply"} {
   stitch_new_registers $::env(ECO1_CHAINS_IN) $::env(ECO1_CHAINS_OUT) 1200
   global_connect
 
-  # Route the changed nets
-  global_route -end_incremental
-  set touched [changed_nets]
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  route_globally $touched $back_dir/reports/1_patched_congestion.rpt
-  check_guides
-  route_in_detail 1_patched
-  check_release_cells
-  fill_rows
+  route_changes 1_patched
   write_stage 1_patched
 
 } elseif {$step eq "repair"} {
@@ -471,10 +536,11 @@ if {$step eq "apply"} {
   record_layout
   global_route -start_incremental
   est::set_parasitics_src placement
+  isolate_critical_nets 60
   for {set pass 1} {$pass <= 3} {incr pass} {
     set count 0
     foreach corner {slow fast} {
-      incr count [buffer_new_loads $corner $back_dir/reports/${to}_pass${pass}_${corner}_slew.rpt]
+      incr count [repair_new_slew $corner $back_dir/reports/${to}_pass${pass}_${corner}_slew.rpt]
     }
     if {$count == 0} {
       break
@@ -483,18 +549,7 @@ if {$step eq "apply"} {
   report_eco ${to}_repaired
   legalize_changed
   check_release_cells
-  global_route -end_incremental
-  set touched [changed_nets]
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  route_globally $touched $back_dir/reports/${to}_congestion.rpt
-  check_guides
-  route_in_detail $to
-  check_release_cells
-  fill_rows
+  route_changes $to
   write_stage $to
 
 } elseif {$step eq "final"} {
