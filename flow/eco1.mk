@@ -143,3 +143,16 @@ own-checks-eco1:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi; \
 	echo "own checks of the ECO: all passed"
+
+# Picture of the ECO's layout with the added cells in red
+ECO1_PICTURE ?= $(ECO1_FINAL)/eco1.png
+
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1_PICTURE)
+
+$(ECO1_PICTURE): $(ECO1_FINAL)/l1d.odb $(ECO1)/patch.tcl scripts/layout_picture.tcl
+	PICTURE_VIEW=eco PICTURE_DB=$< PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_ADDED="$$(sed -n 's/^  {{\([^}]*\)} DFF.*/\1/p' $(ECO1)/patch.tcl | sed 's/\[/\\[/g; s/\]/\\]/g')" \
+	  xvfb-run -a $(OPENROAD) -gui -no_init -no_splash -threads $(THREADS) -exit scripts/layout_picture.tcl
+	magick $@ -resize 800x $(basename $@)_small.png

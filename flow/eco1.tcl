@@ -141,9 +141,10 @@ proc port_net {name} {
   if {[llength $loads] > 0} {
     error "eco1: port $name drives [llength $loads] pins without a buffer"
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco1_input_$name]
+  regsub -all {[][]} $name _ plain
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco1_input_$plain]
   [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block eco1_input_net_$name]
+  set output [odb::dbNet_create $block eco1_input_net_$plain]
   [$buffer findITerm Y] connect $output
   set box [$bterm getBBox]
   dict set ::targets [$buffer getName] [list [$box xMin] [$box yMin]]
@@ -264,7 +265,6 @@ proc read_chains {path} {
 proc stitch_new_registers {chains_in chains_out chain_limit} {
   set block [block]
   set chains [read_chains $chains_in]
-  set scan_enable [[$block findBTerm scan_en] getNet]
   set domains {}
   foreach chain $chains {
     foreach flop [dict get $chain flops] {
@@ -308,7 +308,7 @@ proc stitch_new_registers {chains_in chains_out chain_limit} {
     set before [$block findInst [db_name [lindex $flops $best_position]]]
     set after [$block findInst [db_name [lindex $flops [expr {$best_position + 1}]]]]
     [$inst findITerm SI] connect [[$before findITerm QN] getNet]
-    [$inst findITerm SE] connect $scan_enable
+    [$inst findITerm SE] connect [[$before findITerm SE] getNet]
     [$after findITerm SI] connect [[$inst findITerm QN] getNet]
     dict set chain flops [linsert $flops [expr {$best_position + 1}] [string map {\\ {}} [$inst getName]]]
     lset chains $best_chain $chain
@@ -535,7 +535,10 @@ if {$step eq "apply"} {
   record_release_cells
   record_layout
   global_route -start_incremental
+  # Hold slew 10% under the limit, as the release's repair does, since sign-off read the new nets'
+  # slew up to 13% above this session's estimate in a trial
   est::set_parasitics_src placement
+  set_max_transition 288 [current_design]
   isolate_critical_nets 60
   for {set pass 1} {$pass <= 3} {incr pass} {
     set count 0

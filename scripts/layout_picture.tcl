@@ -61,8 +61,31 @@ if {$view eq "routed"} {
     error "no cell drives a clock net, so the picture would show no clock tree"
   }
 
+} elseif {$view eq "eco"} {
+  # Show cell outlines and macros in grey, and the cells that an ECO added in red
+  # An added cell is named after its ECO (eco1 and so on) or listed in PICTURE_ADDED.
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Layers/*" color "#383838"
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  gui::set_display_controls "Instances/Macro" visible true
+  set added_names [expr {[info exists ::env(PICTURE_ADDED)] ? $::env(PICTURE_ADDED) : {}}]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^eco[0-9]} [$inst getName]] || [lsearch -exact $added_names [$inst getName]] >= 0} {
+      gui::highlight_inst [$inst getName] 4
+      incr added
+    } elseif {[[$inst getMaster] isBlock]} {
+      gui::highlight_inst [$inst getName] 0
+    }
+  }
+  puts "eco: $added added cells highlighted"
+  if {$added == 0} {
+    error "no added cell found, so the picture would mark nothing"
+  }
+
 } else {
-  error "PICTURE_VIEW must be routed or overview, not $view"
+  error "PICTURE_VIEW must be routed, overview or eco, not $view"
 }
 
 # Save the whole die

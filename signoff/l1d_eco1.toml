@@ -22,10 +22,32 @@ names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[3]", "apb_pw
 reason = "the APB slave starts an access on psel alone so that one whose setup phase fell in reset still completes, the byte offset is ignored and only CTRL bit 0 and COMMAND bits 2 to 0 are writable"
 
 # The ECO starts from release 1.1's routed database
-# The fill is taken out at the start and put in again at the end, as the final stage does,
-# so fill cells come and go where the new cells stand.
 [frozen]
 start = "build/final/l1d.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_apb_regs.request_field_q[2]*", "u_apb_regs.capture_field_q[2]*", "u_apb_regs.clear_counters_q*", "FILLER*"]
-reason = "the three registers are added by the patch and hang on the leaf nets of their nearest released siblings, and fill gives way to new cells"
+except = ["u_apb_regs.request_field_q[2]*", "u_apb_regs.capture_field_q[2]*", "u_apb_regs.clear_counters_q*"]
+reason = "the three registers are added by the patch and hang on the leaf nets of their nearest released siblings"
+
+# The ECO's own targets on the frozen figures
+# The patch holds 280 cells: 276 in the copied cones, 3 registers and 1 input buffer. Half as
+# many again are allowed for the repair's buffers, and three nets rerouted for each patch cell
+# (its own nets and the neighbors' wires that the detailed router moves).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 420
+
+[[goal]]
+figure = "nets_rerouted"
+max = 840
