@@ -37,8 +37,13 @@ proc um {value} {
 # Utilization of cells, taps and macros over the core
 # The 52% target applies once the outline is set at RTL freeze, so the bound is loose here.
 set utilization_limit 70.0
+
+# Leave out fill, which only a routed database holds
 set area 0
 foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
   set box [$inst getBBox]
   set area [expr {$area + double([$box getDX]) * [$box getDY]}]
 }
@@ -227,8 +232,9 @@ proc source_of {net} {
     if {$driver eq ""} {
       return ""
     }
+    # Pass through buffers, and through the hold delay cells of a routed database
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       return "[$inst getName]/[[$driver getMTerm] getName]"
     }
     set net [[$inst findITerm A] getNet]
