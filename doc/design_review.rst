@@ -92,8 +92,9 @@ test or run that covers it.
      - serious
      - The synchronized reset is part of every clock gate's enable.
      - Four-state run (``make fourstate``): no control output is unknown after any reset. Bench run
-       test=resets first runs unreset with junk on the inputs, then resets. Sign-off gatesim on the synthesized and the routed
-       netlist of run release-1, from random start states and all ones: every run passes.
+       test=resets first runs unreset with junk on the inputs, then resets. Sign-off gatesim on
+       the synthesized and the routed netlist of run release-1.1, from random start states and all
+       ones: every run passes.
    * - R9
      - Victim choice took a way that an outstanding miss had claimed, so concurrent misses to one
        set kept only the last install.
@@ -141,7 +142,7 @@ test or run that covers it.
        unchanged, and the sign-off configuration names them. The wrappers gate idle macro
        clocks.
      - The build writes the power-stripped copies (``make kit``). Sign-off power check on the
-       routed block of runs closure-2 and release-1 (47.5 mW on the workload).
+       routed block of run release-1.1 (46.5 mW on the workload, 30.1 mW of it in the macros).
    * - R14
      - A return stall that repeated a slot's edge-2 updates could give one load two miss
        registers.
@@ -170,7 +171,7 @@ test or run that covers it.
        after it. The flow leaves ``scan_en`` free and sign-off holds it by case analysis.
      - Floorplan check (``make check-floorplan``) traces all 16 chains in the placed database.
        Scan shift simulation through every chain of the final netlist (``make scan-shift``), run
-       release-1.
+       release-1.1.
    * - R18
      - A system-scope release did not wait for agent-scope stores.
      - not a fault
@@ -254,8 +255,9 @@ test or run that covers it.
        shift paths need about 5,000 to 6,500 delay cells.
      - minor
      - The area budget carries about 700 um2 of layout cells beyond the synthesized count.
-     - Cell counts after hold repair in layout. Not met: run release-1 ends with 12,281 delay
-       cells and 7,852 hold buffers, most of them added at global route, where the east half of
+     - Cell counts after hold repair in layout. Met in run release-1.1, whose final database is
+       closure-14's: 5,042 delay cells and 127 hold buffers (5,169). Run release-1 (release 1.0)
+       ended with 12,281 delay cells and 7,852 hold buffers, most of them added at global route, where the east half of
        the H-tree arrives late on routed wires. From commit eb2ecd7 the bulk repair sizes each
        delay cell to its endpoint's deficit and shares one among close loads of a net; run
        closure-9 ends with 4,822 delay cells and 4,313 hold buffers (9,135), of which 4,258 hold
@@ -281,9 +283,10 @@ test or run that covers it.
      - The fill path to the far tile is 350 to 430 um long, not 300 um, about 650 ps.
      - minor
      - Budget corrected. About 480 ps of slack remain.
-     - Sign-off timing of run release-1 on the routed block: from ``u_l2_link.pop_select`` to
-       tile 0's fill registers +166.5 ps, and to the write data of ``u_bank0.u_sram_lo`` -60.6 ps
-       at SS. Not met at the macro, listed under slack in the pending list.
+     - Sign-off timing of run release-1.1 on the routed block at SS: from
+       ``u_l2_link.pop_select`` to tile 0's fill registers +393.8 ps, and to the write data of
+       ``u_bank0.u_sram_lo`` +152.6 ps (the least over all macros is +144.6 ps, at
+       ``u_bank1.u_sram_hi``). Met. Run release-1 (release 1.0) had +166.5 and -60.6 ps.
    * - R32
      - Stores were counted at accept. A store accepted behind a release waiting at the queue head
        raised the agent counter, but it could only issue after the release, which waited for the
@@ -423,7 +426,8 @@ test or run that covers it.
      - The specification gives the sign-off IR figures of both grids on one routed database and
        the power that they rest on. The figure of a full run with the bundles is still to come.
      - Sign-off power and IR checks on the routed database of run release-1, as built and with the
-       grid redrawn: 12.2% and 14.0%, then 1.97% and 2.78%.
+       grid redrawn: 12.2% and 14.0%, then 1.97% and 2.78%. Run release-1.1, built with the
+       bundles: 1.96% and 2.75% at 46.5 mW.
    * - R48
      - Power grid, G2. Between the bundles a data macro's middle is fed through its M5 straps
        alone. With 0.12 um straps, about 0.36 um of M5 for each net over a macro, the review's

@@ -60,7 +60,10 @@ that net's new loads gave the path back.
 The sign-off command on the trial's final layout (``signoff run signoff/l1d_eco1.toml``, 6
 cores, 29 minutes) passed 28 checks and failed only ``record``, because ``runs/signoff.csv`` had
 no row for ``l1d_eco1`` yet. The lock check was not applicable in that run, since the scratch
-copy had no locked limits beside it.
+copy had no locked limits beside it. A second run on the same layout, with the locked limits
+reachable and ``--record`` (the record is written in a run of its own, never in a release run),
+ended SIGNOFF PASS with 29 checks passed, ``lock`` among them. Its 18 figures are the
+``l1d_eco1`` rows of ``runs/signoff.csv``, against which release 1.2's run will be held.
 
 ======================  ================  ================  ===========================
 Sign-off figure         Release 1.1       ECO 1 trial       Bound

@@ -90,6 +90,8 @@ eco-preview-2   1      signoff  +25.2      0.0          +9.0        0         0 
 closure-14      1      eco      +25.2      -            +10.0       0         0     -      `Fifth closure pass <closure_5.rst>`_
 closure-14      1      signoff  +25.2      0.0          +9.0        0         0     56.7%  `Fifth closure pass <closure_5.rst>`_
 closure-15      1      signoff  +25.2      0.0          +9.0        0         0     56.7%  `Fifth closure pass <closure_5.rst>`_
+eco1-trial      1      eco      +25.1      -            +9.9        0         0     -      `ECO 1 trial <eco1_trial.rst>`_
+eco1-trial      1      signoff  +25.2      0.0          +8.7        0         0     56.8%  `ECO 1 trial <eco1_trial.rst>`_
 ==============  =====  =======  =========  ===========  ==========  ========  ====  =====  =================================
 
 Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up to rtl-fix,
@@ -99,7 +101,8 @@ global route of grid-3pair overflowed and was stopped, so its figures are those 
 
 ``signoff.csv`` beside this table is written by ``signoff run signoff/l1d.toml --record`` (run
 closure-14, inside its ``make signoff``) and holds the main figures that the sign-off check
-``record`` compares later runs with. The global routes of closure-7 and closure-8 were stopped by
+``record`` compares later runs with. Its ``l1d_eco1`` rows come from ``signoff run
+signoff/l1d_eco1.toml --record`` on the final layout of run eco1-trial. The global routes of closure-7 and closure-8 were stopped by
 hand after 48 and 69 minutes without a result. The third ECO round of groute-trial and of
 eco-preview (and so of closure-13) stopped with a segmentation fault inside OpenROAD and was
 dropped; their ECO rows give the second round's figures. Sign-off TNS counts the setup endpoints of the

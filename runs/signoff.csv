@@ -17,3 +17,21 @@ l1d,setup_slack_ns,0.025244
 l1d,synth_cells,44962
 l1d,timed_endpoints,64211
 l1d,wire_length_um,847569
+l1d_eco1,bench_load_hit_gbps,108.81
+l1d_eco1,bench_load_hit_latency_cycles,4
+l1d_eco1,bench_store_cycles_per_line,3
+l1d_eco1,bench_workload_mixed_end_ns,24022
+l1d_eco1,bench_workload_mixed_start_ns,4941
+l1d_eco1,cell_area_um2,8581.63
+l1d_eco1,core_area_um2,36148.1
+l1d_eco1,die_area_um2,37184.9
+l1d_eco1,excepted_endpoints,172
+l1d_eco1,exceptions,13
+l1d_eco1,hold_slack_ns,0.008743
+l1d_eco1,max_delays_ns,1.1764
+l1d_eco1,period_ns,1.1764
+l1d_eco1,power_mw,46.5582
+l1d_eco1,setup_slack_ns,0.025235
+l1d_eco1,synth_cells,42159
+l1d_eco1,timed_endpoints,64226
+l1d_eco1,wire_length_um,852361
