@@ -6,9 +6,10 @@ Integration of the L1 data cache
 and its origin is the die's south-west corner. You place the block unchanged between the
 load-store unit (LSU) on its south edge and the vector register file (VRF) on its north edge. The
 L2 link enters on the east short edge, and APB, clocks, resets and scan on the west short edge.
-Every port and register is described in *Interface of the L1 data cache*. The figures on this
-page come from the routed database of run release-1, which is release 1.0, unless a row says
-otherwise. The block is not signed off, and the misses that touch you are named below.
+Every port and register is described in *Interface of the L1 data cache*.
+
+This page describes release 1.1, which is commit 7831e09, built and signed off by run
+release-1.1 (SIGNOFF PASS under ``--release``). Every figure on this page comes from that run.
 
 Outline and neighbors
 ---------------------
@@ -22,8 +23,9 @@ East   L2        ``l2_*`` (512-bit write and fill data, credits)          1143  
 West   chip      ``apb_*``, ``core_clk``, ``apb_clk``, resets, scan       118   M4, M6
 =====  ========  =======================================================  ====  ===========
 
-The power pins ``VDD`` and ``VSS`` are the block's M7 straps, 71 of each, from 1.07 to 95.32 um.
-The abstract blocks M1 to M7 over the whole outline, so no chip wiring may cross the block.
+The power pins ``VDD`` and ``VSS`` are the block's M7 straps, 71 of each, which run from y = 1.07
+to 95.32 um. The abstract blocks M1 to M7 over the whole outline, so no chip wiring may cross the
+block.
 
 Pin map
 -------
@@ -70,26 +72,39 @@ Clocks
 
 ``core_clk`` runs at 850 MHz (1176.4 ps in the constraints) and ``apb_clk`` at 100 MHz,
 asynchronous to it. In scan shift both run at 100 MHz. The LSU, VRF and L2 ports are all in
-``core_clk``. The block's trees start at its clock pins. Their latency from the clock pin to every
-clock sink (registers and macro clock pins) on the routed parasitics of run release-1
-(``make clock-report``, no driver on the clock pin) is:
+``core_clk``. The block's trees start at its clock pins. The clock report of run release-1.1
+(``make clock-report``) gives their latency from the clock pin to every clock sink (registers and
+macro clock pins), over 10,901 sinks of ``core_clk`` and 49 of ``apb_clk``. It times the views'
+parasitics with no driver on the clock pin.
 
-========  ====================  ====================  ====================  ==================
-Corner    core_clk least (ps)   core_clk mean (ps)    core_clk most (ps)    apb_clk (ps)
-========  ====================  ====================  ====================  ==================
-Slow      435.3                 521.9                 606.0                 78.6 to 84.7
-Typical   351.1                 418.7                 488.6                 56.6 to 61.9
-Fast      301.7                 359.1                 419.9                 44.1 to 49.0
-========  ====================  ====================  ====================  ==================
+=======  ======  ======  =====  ======  ======  =====
+Clock    ``core_clk`` (ps)      ``apb_clk`` (ps)
+-------  ---------------------  ---------------------
+Corner   Least   Mean    Most   Least   Mean    Most
+=======  ======  ======  =====  ======  ======  =====
+Slow     345.9   403.5   440.7  79.8    81.3    83.8
+Typical  269.5   310.5   340.1  57.1    58.6    60.5
+Fast     225.1   257.2   281.6  44.3    45.6    47.2
+=======  ======  ======  =====  ======  ======  =====
 
-The port budgets below count from the mean clock arrival at the block's port registers, which the
-sign-off of run release-1 measured at 486.8, 391.2 and 336.1 ps for ``core_clk`` and 74.4, 54.0
-and 42.5 ps for ``apb_clk`` (slow, typical, fast). Those figures include the BUFx2 that the
-constraints put on the clock pin. Balance the LSU, VRF and L2 registers that face the block to
-that mean arrival, so that the budgets mean at the top what they meant in the block. The east
-half of the block's tree arrives later than the west, so the port registers at the east edge
-lie up to about 60 ps after the mean at the slow corner (580.0 against 520.2 ps in the clock
-report), and the core reset synchronizer's flops up to 67 ps before it.
+The port budgets below count from the mean clock arrival at the block's port registers. The
+sign-off of run release-1.1 measured that mean with the BUFx2 that the constraints put on the clock
+pin. The clock report gives it for ``core_clk`` alone, without that buffer. The budgets refer to
+the sign-off figures.
+
+========  ================  ================  ==================
+Corner    ``core_clk``,     ``apb_clk``,      ``core_clk``,
+          sign-off (ps)     sign-off (ps)     clock report (ps)
+========  ================  ================  ==================
+Slow      375.1             75.6              403.0
+Typical   289.2             54.5              309.6
+Fast      240.1             42.6              256.1
+========  ================  ================  ==================
+
+Balance the LSU, VRF and L2 registers that face the block to the sign-off's mean arrival, so that
+the budgets mean at the top what they meant in the block. At the slow corner every port register
+of ``core_clk`` lies within 39.2 ps of that mean, against the sign-off's limit of 58.8 ps. The
+farthest is a flop of the core reset synchronizer, which the clock reaches early.
 
 Port budgets and slack
 ----------------------
@@ -108,31 +123,28 @@ West   ``apb_*``       apb_clk    4.5 ns
 West   ``scan_*``      both       45% of the period
 =====  ==============  =========  ======================
 
-The worst slack that each interface met in the sign-off of run release-1 (functional mode, setup
-at SS and hold at FF; scan output in shift mode) follows, in ps. An input's figure is the worst
-among the endpoints whose own worst path starts at that interface. Refresh the table after a new
-sign-off run with ``tclsh scripts/interface_slack.tcl build/signoff/l1d``, which prints it in this
-form.
+The worst slack that each interface met in the functional mode in the sign-off of run release-1.1
+follows, in ps, with the corner of each figure in parentheses. An input's figure is the worst
+among the endpoints whose own worst path starts at that interface. The functional constraints
+hold ``scan_en`` at 0, so the scan outputs have no path there. In shift mode they met setup by
+376.8 ps at SS (``scan_en`` to ``scan_out[15]``) and hold by 73.6 ps at FF. Refresh the table
+after a new sign-off run with ``tclsh scripts/interface_slack.tcl build/signoff/l1d``, which
+prints it in this form.
 
-======  =========  ============  ============  ==================================================
+======  =========  ============  ============  ============================================
 Edge    Direction  Setup         Hold          Worst setup path
-======  =========  ============  ============  ==================================================
-South   input      +9.6          +19.1         ``lsu_req_op[0]`` to a store-slice gate copy's
-                                               enable
-South   output     +409.1        +71.6         ``lsu_req_ready``
-North   input      +46.7         +27.8         ``vrf_rsp_ready`` to the skid gate's enable
-North   output     +374.5        +24.2         ``vrf_rsp_valid``
-East    input      -85.4         +11.6         ``l2_req_credit`` to ``u_l2_link.credits[3]``
-East    output     -38.3         +62.7         ``l2_req_data[143]``
-West    input      +4,947.0      +18.9         ``apb_pwrite`` to ``u_apb_regs.prdata_q[27]``
-West    output     +5,295.2      +56.3         ``apb_prdata[23]``
-Scan    input      +193.9        +22.1         ``scan_in[8]`` to a fill FIFO flop
-Scan    output     +325.4        not reported  ``scan_en`` to ``scan_out[15]``, shift mode
-======  =========  ============  ============  ==================================================
-
-The east misses are open items of the block's sign-off, so the L2 link does not yet meet its
-budget: the L2 must give ``l2_req_credit`` and ``l2_fill_valid`` 86 ps and ``l2_req_data`` 39 ps
-more than the budget until a later release closes them.
+======  =========  ============  ============  ============================================
+South   input      +31.4 (SS)    +9.0 (FF)     lsu_req_mask[49] to u_request.queue_count[1]$_SDFF_PN0_/D
+South   output     +399.9 (SS)   +84.5 (FF)    lsu_req_ready
+North   input      +42.2 (SS)    +10.4 (FF)    vrf_rsp_ready to u_bank0.u_return_gate.u_icg/ENA
+North   output     +372.4 (SS)   +39.6 (FF)    vrf_rsp_valid
+East    input      +31.7 (SS)    +9.0 (FF)     l2_fill_data[148] to u_l2_link.g_fill_entry[3].data_q[148]$_DFF_P_/D
+East    output     +26.6 (SS)    +48.0 (FF)    l2_req_data[226]
+West    input      +4945.4 (SS)  +20.7 (FF)    apb_pwrite to u_apb_regs.prdata_q[27]$_SDFFE_PN0P_/D
+West    output     +5284.8 (SS)  +56.1 (FF)    apb_pready
+Scan    input      +219.7 (SS)   +10.0 (FF)    scan_in[9] to u_l2_link.g_fill_entry[0].data_q[267]$_DFF_P_/SI
+Scan    output     no path       no path       
+======  =========  ============  ============  ============================================
 
 Resets
 ------
@@ -180,7 +192,7 @@ Scan
 ----
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. The chains invert,
-since the kit's scan flop has only an inverted output. Run release-1 stitched these lengths:
+since the kit's scan flop has only an inverted output. Run release-1.1 stitched these lengths:
 
 =======  ========  =====
 Chains   Clock     Flops
@@ -191,10 +203,11 @@ Chains   Clock     Flops
 =======  ========  =====
 
 Each ``scan_out`` is gated with ``scan_en`` at stitching and driven through a buffer, so every
-``scan_out`` is low while ``scan_en`` is 0. Hold ``scan_en`` at 0 in functional operation, and change it only while the
-clocks are stopped or run at the shift rate. During shift every other output of the block can
-toggle, so the LSU, the VRF and the L2 must be held in test mode, ignoring this block, for as long
-as ``scan_en`` is 1. Apply a core reset after shift and before any functional traffic.
+``scan_out`` is low while ``scan_en`` is 0. Hold ``scan_en`` at 0 in functional operation, and
+change it only while the clocks are stopped or run at the shift rate. During shift every other
+output of the block can toggle, so the LSU, the VRF and the L2 must be held in test mode, ignoring
+this block, for as long as ``scan_en`` is 1. Apply a core reset after shift and before any
+functional traffic.
 
 Power
 -----
@@ -211,12 +224,20 @@ VSS    50.88, 99.48, 148.08, 202.08, 250.68, 299.28, 347.88
 =====  ======================================================================
 
 The block's limit of 3% static IR drop per rail is measured from these points and is the block's
-share, so the chip's own drop to the feed points comes on top. In release 1.0 the limit is not
-met: the sign-off of run release-1 read 12.25% on VDD and 14.05% on VSS at 47.7 mW on the
-workload. The grid of the next release runs two M6 strap pairs along each feed row, and the same
-checks on the same routed database with that grid drawn in read 1.97% and 2.78%. Every figure is
-an estimate, because the macros are abstract views, and it assumes 3.5 mW for each of the eight
-256x128 data macros and 1.0 mW for each of the two 64x64 tag macros (30 mW in all).
+share, so the chip's own drop to the feed points comes on top. The grid runs a bundle of two M6
+strap pairs along each feed row, across the macro columns too. The sign-off of run release-1.1
+read the following static drop on the workload, for which it gave 46.54 mW at the typical corner.
+
+=====  ========  =========  ============================
+Rail   Drop (%)  Drop (mV)  Worst point
+=====  ========  =========  ============================
+VDD    1.96      13.7       ``u_bank2.u_sram_lo.u_sram``
+VSS    2.75      19.3       ``u_bank0.u_sram_lo.u_sram``
+=====  ========  =========  ============================
+
+Every figure is an estimate, because the macros are abstract views. The analysis assumes 3.5 mW
+for each of the eight 256x128 data macros and 1.0 mW for each of the two 64x64 tag macros (30 mW
+in all), and the sign-off's power analysis puts 30.09 mW of the total in the macros.
 
 Metal stack
 -----------
@@ -232,8 +253,10 @@ Hand-off views
 ``make views`` builds the views from the routed database in ``build/final`` into ``build/views``.
 It takes that database as it stands and rebuilds a view only when the content of its inputs
 changed. Each view names on its first line, in its own comment syntax, the commit that built it
-(with ``-dirty`` for a changed tree) and the run (``make views RUN=NAME``, by default the
-commit). ``make -j3 views THREADS=1`` writes the three timing models side by side.
+and the run (``make views RUN=NAME``, by default the commit). The commit carries ``-dirty`` when
+the tree differs from it outside ``runs/``. ``make -j3 views THREADS=1`` writes the three timing
+models side by side. The views of release 1.1 carry the header ``commit 7831e09, run
+release-1.1``.
 
 =====================  ==========================================================================
 View                   Contents
@@ -253,20 +276,58 @@ View                   Contents
 =====================  ==========================================================================
 
 The timing models carry neither on-chip variation nor clock uncertainty, since
-``write_timing_model`` leaves both out. Apply your own to the block's arcs. At the slow corner the
-block's own timing with 5% variation needs up to 52 ps more setup and 44 ps more hold at its
-inputs than the model gives, and its outputs arrive up to 51 ps later (32, 29 and 35 ps at the
-fast corner, run release-1). Each output has one clock-to-output arc, the latest. The earliest
-change at an output comes up to 124 ps before that arc at slow and 74 ps at fast, so time hold at the
-neighbors' registers with that margin. The setup and hold of an input are single values at zero
-input slew. The models list ``VDD`` and ``VSS`` as plain inputs, so leave them unconnected
-in the top's netlist. There is no model of the shift mode.
+``write_timing_model`` leaves both out. Apply your own to the block's arcs. Each output has one
+clock-to-output arc, the latest, and the setup and hold of an input are single values at zero
+input slew. The view check of run release-1.1 prints how far the block's own timing with 5%
+variation goes beyond the model, as the largest figure over the ports of the four edges. The
+block needs more setup and more hold at its inputs than the model gives, and its outputs arrive
+later than the model's arc. The earliest change at an output comes before that arc, so time hold
+at the neighbors' registers with the last column as the margin.
+
+========  ===========  ==========  ===============  ===============
+Corner    Setup (ps)   Hold (ps)   Clock-to-output  Earliest output
+                                   (ps)             change (ps)
+========  ===========  ==========  ===============  ===============
+Slow      44.37        33.82       42.03            108.97
+Typical   32.51        26.50       33.17            82.53
+Fast      25.86        22.15       28.86            67.87
+========  ===========  ==========  ===============  ===============
+
+The models list ``VDD`` and ``VSS`` as plain inputs, so leave them unconnected in the top's
+netlist. There is no model of the shift mode.
 
 ``make check-views`` compares the views with the layout at every corner, as recorded in *Hand-off
-views against the layout*. The abstract's outline, pin names, layers, positions and edges equal
-the DEF, its blockages lie on M1 to M7 alone, and nothing is on M8, M9, V7 or V8. Each model's
-setup and hold agree with the block's own port timing within 0.5 ps, and its clock-to-output
-within a tolerance derived per port from its table (at most 5.4 ps in run release-1). The check does not cover the
-netlists, the slew tables, the pin capacitances, the reset ports or the shift mode, and the
-abstract has no antenna values. The views of release 1.0 carry the header ``commit 8bedce8, run
+views against the layout*. In run release-1.1 the abstract's outline, origin, pin names, pin
+shapes (layer, position and direction) and pin edges equal the DEF, its blockages lie on M1 to M7
+alone, and nothing is on M8, M9, V7 or V8. Each model's setup, hold and clock-to-output were
+compared with the block's own port timing on the handed-off parasitics, for every port of the four
+edges except the clock and reset pins. Setup and hold must agree within 0.5 ps, and their largest
+difference printed is 0.00 ps at every corner. The clock-to-output tolerance is derived per port
+from its table. Every check passed, with these figures of the model minus the block:
+
+========  ===========================  ===================================
+Corner    Clock-to-output tolerance,   Largest clock-to-output difference
+          at most (ps)                 (ps)
+========  ===========================  ===================================
+Slow      3.67                         -2.93 (``vrf_rsp_data[1018]``)
+Typical   2.64                         -2.03 (``vrf_rsp_data[1018]``)
+Fast      2.09                         -1.56 (``vrf_rsp_data[1018]``)
+========  ===========================  ===================================
+
+The check does not cover the netlists, the slew tables, the pin capacitances, the clock and reset
+ports or the shift mode, and the abstract has no antenna values.
+
+Releases
+--------
+
+Release 1.0 is commit 8bedce8, built by run release-1, whose sign-off ended SIGNOFF FAIL. Its
+views came from a routed database that differed from release 1.1's in four ways, as recorded in
+*Release 1.0: run release-1*, section Sign-off. Setup missed at the east edge by 85.4 ps at the
+``l2_req_credit`` and ``l2_fill_valid`` inputs and by 38.3 ps at the ``l2_req_data`` outputs. At
+SS, 57 pins were over the slew limit. The core reset synchronizer's port registers lay 67.4 ps
+from the mean clock arrival at SS, beyond the sign-off's limit. The static IR drop was 12.25% on
+VDD and 14.05% on VSS. The views of release 1.0 carry the header ``commit 8bedce8, run
 release-1``.
+
+The ECO planned as release 1.2, which adds ``COMMAND`` bit 2 (``CLEAR_COUNTERS``), is not in
+release 1.1.

@@ -42,6 +42,12 @@ How the ECO is made
 Figures
 -------
 
+.. figure:: eco1_trial_small.png
+
+   The west third of the trial's final layout (``make eco1-picture``, cropped): the added cells in
+   red, macros in green, released cells in grey. The counters' cones sit beside the data
+   macros of tile 0, and the APB registers' few cells at the west edge.
+
 The cones held 276 cells. The apply step changed 440 nets and the repair 11, and both detailed
 routes ended with no router marker.
 

@@ -90,6 +90,8 @@ eco-preview-2   1      signoff  +25.2      0.0          +9.0        0         0 
 closure-14      1      eco      +25.2      -            +10.0       0         0     -      `Fifth closure pass <closure_5.rst>`_
 closure-14      1      signoff  +25.2      0.0          +9.0        0         0     56.7%  `Fifth closure pass <closure_5.rst>`_
 closure-15      1      signoff  +25.2      0.0          +9.0        0         0     56.7%  `Fifth closure pass <closure_5.rst>`_
+release-1.1a    1      final    +25.2      -            +10.0       0         0     -      `Release 1.1 <release_1_1.rst>`_
+release-1.1     1      signoff  +25.2      0.0          +9.0        0         0     56.7%  `Release 1.1 <release_1_1.rst>`_
 eco1-trial      1      eco      +25.1      -            +9.9        0         0     -      `ECO 1 trial <eco1_trial.rst>`_
 eco1-trial      1      signoff  +25.2      0.0          +8.7        0         0     56.8%  `ECO 1 trial <eco1_trial.rst>`_
 ==============  =====  =======  =========  ===========  ==========  ========  ====  =====  =================================
@@ -106,4 +108,6 @@ signoff/l1d_eco1.toml --record`` on the final layout of run eco1-trial. The glob
 hand after 48 and 69 minutes without a result. The third ECO round of groute-trial and of
 eco-preview (and so of closure-13) stopped with a segmentation fault inside OpenROAD and was
 dropped; their ECO rows give the second round's figures. Sign-off TNS counts the setup endpoints of the
-functional mode at SS, without the output endpoints.
+functional mode at SS, without the output endpoints. Run release-1.1a is the first attempt of
+the release run, whose sign-off command refused ``--release`` together with ``--record``; its row
+gives the flow's extracted figures of its last ECO round.

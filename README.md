@@ -9,19 +9,22 @@ of the GPU. The block is built on ASAP7 with the routing stack cut to M1 to M7, 
 4:1 strip of 385.776 by 96.390 um between the load-store unit (south) and the vector register
 file (north), with 8 data and 2 tag SRAM macros, placed flat.
 
-The block is signed off by run closure-14, which ended SIGNOFF PASS in both modes at every
-corner with every own check passed. The [closure history](runs/closure_history.rst) tells how the
-closure passes got there.
+Release 1.1 is the signed-off block. Its run release-1.1, one `make signoff` in a clean clone of
+commit 7831e09 with the sign-off command under `--release`, ended SIGNOFF PASS in both modes at
+every corner with every own check passed, and its hand-off views passed their own check. The
+[closure history](runs/closure_history.rst) tells how the closure passes got there. ECO 1, which
+lets software clear the load counters, is ready as release 1.2 and has been tried on release
+1.1's database, but release 1.2 has not been built yet.
 
-![Overview of run closure-14, the signed-off layout: macros in green, standard cells in grey, clock tree in red](runs/closure_14_small.png)
+![Overview of release 1.1's layout (run release-1.1): macros in green, standard cells in grey, clock tree in red](runs/release_1_1_small.png)
 
 ## Targets and results
 
-Figures are from run closure-14 at commit 9e676f5 ([fifth closure pass](runs/closure_5.rst)), except for the CI row.
+Figures are from run release-1.1 at commit 7831e09 ([record of release 1.1](runs/release_1_1.rst)), except for the CI row. Its final database is byte for byte that of runs closure-14 and closure-15.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record | sign-off verdict |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`: 29 passed, `lock` and `record` among them; not applicable: frozen, antenna, rebuilt, levels, faults | sign-off verdict under `--release` |
 | Load-hit throughput | at least 108.8 GB/s | 108.81 GB/s | sign-off bench |
 | Load-hit latency | at most 5 cycles | 4 cycles | sign-off bench |
 | Full-line store rate | 1 per 3 cycles at depth 1 | 3.00 cycles a line | sign-off bench |
@@ -44,8 +47,8 @@ Figures are from run closure-14 at commit 9e676f5 ([fifth closure pass](runs/clo
 | No shape on M8, M9, V7, V8 | none | none in GDS or DEF | `make check-layers` |
 | Scan shift through every chain | no wrong bit | 16 chains, 10,940 flops, 0 wrong bits; `scan_out` gated low with `scan_en` low | `make scan-shift` |
 | Floorplan and chains | pass | pass | `make check-floorplan` |
-| Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on closure-14's unreleased views | `make check-views` |
-| CI (clean clone, empty HOME) | passes | 7 of 7 steps in 11 minutes (the machine shared with a sign-off run) | run ci-d7d6603 (commit d7d6603), `bash .ci/run` |
+| Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on release 1.1's views | `make check-views` |
+| CI (clean clone, empty HOME) | passes | 9 of 9 steps in 12 minutes (the machine shared with the release run) | run ci-2924a96 (commit 2924a96), `bash .ci/run` |
 
 The clock figures at TT and FF from `make clock-report` are in the
 [fifth closure pass](runs/closure_5.rst).
@@ -55,23 +58,26 @@ timing and power rests on abstract macros with a typical-only view and is an est
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table (R1 to R53, with the review of the
-clock trees as R39 to R46, that of the power grid's feed-row bundles as R47 to R52 and that of
-the port-register clock delay as R53), the two Murphi models, the reference model, the RTL of
+Closed: the specification and interface, the review table (R1 to R55, with the review of the
+clock trees as R39 to R46, that of the power grid's feed-row bundles as R47 to R52, that of
+the port-register clock delay as R53 and that of ECO 1 as R54), the two Murphi models, the reference model, the RTL of
 every unit at full size, the self-checking bench with its throughput and latency figures and
 the directed cases of R10, R23, R37 and R38, the sizing of `STORE_BUFFER_DEPTH`, the seven-layer
 kit set-up, constraints for both modes with `scan_en` timed in shift, the crossing list, the flow
 from synthesis to GDS with the scripted clock tree and the routed ECO stage, the hand-off views
 with their own check, the integration notes, and the project's own checks (scan shift
 simulation, four-state simulation, SLVT share, floorplan, layer and view checks), each seen to
-fail on a bad input. Every sign-off check is closed in run closure-14, and run closure-15
-repeated its figures from an untouched clean clone. The RTL is frozen at commit 9a7f6ad, with
+fail on a bad input. Every sign-off check is closed in run closure-14, run closure-15 repeated
+its figures from an untouched clean clone, and run release-1.1 built release 1.1 with them. The
+ECO 1 stage (the patches in `eco/`, `flow/eco1.tcl` and its sign-off configuration
+`signoff/l1d_eco1.toml`) passed sign-off and every own check on a trial on release 1.1's
+database ([ECO 1 trial](runs/eco1_trial.rst)). The RTL is frozen at commit 9a7f6ad, with
 one change since, which the [closure history](runs/closure_history.rst) lists with its reason.
 The block is placed flat as one level, so there is no hierarchy to time flat.
 
 Open:
 
-- The mean clock insertion at SS over all sinks is 403.5 ps in closure-14 (`make
+- The mean clock insertion at SS over all sinks is 403.5 ps in release 1.1 (`make
   clock-report`), against the aim of about 300 ps (closure-10 had 479.7 ps). The tree itself is
   unchanged since the fourth closure pass. Trials of legal tree nodes and of tap
   balancing are recorded in [clock tree after global routing](runs/clock_tree_routing.rst), and
@@ -82,11 +88,13 @@ Open:
   (commit 9e676f5). An incremental route that stops on DRT-1231 is attempted up to twice more,
   and the first round routes every signal net from its guide. A later round that still fails is dropped,
   and the last database stands.
-- One control mutant survives in closure-14's mutants check: `u_tag_pipe.load_hits[31]` stuck at
-  0 in the load-hit counter's increment (`rtl/l1d_tag_pipe.sv`). That bit rises only after 2^31
-  load hits, which no bench run reaches. The bar of 14 of 20 is met with 19.
-- No release carries the views of a signed-off run yet. Release 1.1 is being built (see
-  Releases).
+- One control mutant survives in the mutants check: `u_tag_pipe.load_hits[31]` stuck at 0 in
+  the load-hit counter's increment (`rtl/l1d_tag_pipe.sv`). That bit rises only after 2^31 load
+  hits, which no bench run reaches, and the bench may not reach into the design to load the
+  counter (review row R55). The bar of 14 of 20 is met with 19.
+- Release 1.2 (ECO 1) is still to be built from one clean `make signoff`, which now rebuilds
+  release 1.1, makes the ECO and judges both configurations. That path has been dry-run, and its
+  stages and checks were run one by one on the trial, but not yet end to end in a clean clone.
 
 ## Using the repository
 
@@ -98,8 +106,8 @@ platform is read from `$FLOW_HOME/platforms/asap7` at build time.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: kit, `signoff run signoff/l1d.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
-| `make signoff` | Rebuilds the block from a clean checkout to GDS, runs `signoff run signoff/l1d.toml` (every check, both modes, all corners) and then every own check, and fails if any failed (several hours) |
+| `bash .ci/run` | The test command: kit, `signoff run signoff/l1d.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, the ECO 1 patches applied to a copy with the same checks on it (`signoff/l1d_eco1.toml`), the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make signoff [SIGNOFF_FLAGS=--release]` | Rebuilds release 1.1 and ECO 1 from a clean checkout to GDS, runs `signoff run` on `signoff/l1d.toml` and `signoff/l1d_eco1.toml` (every check, both modes, all corners) and every own check on both layouts, and fails if any failed (several hours) |
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
 | `make fourstate` | Icarus run in which no control output may be unknown after reset |
 | `make model` | Both Murphi models and their rule variants (about 12 minutes, outside CI) |
@@ -111,6 +119,8 @@ platform is read from `$FLOW_HOME/platforms/asap7` at build time.
 | `make clock-report` | Clock insertion and skew over all sinks and over the port registers, at each corner, on the views' parasitics |
 | `make overview-picture` | The overview picture of macros, cells and clock tree (ImageMagick's `magick` makes the small copy) |
 | `make scan-shift`, `make slvt-share`, `make check-layers`, `make check-floorplan` | The own checks on the final layout; each has a `-bad` twin that must fail |
+| `make eco1` | ECO 1 on release 1.1's routed database into `build/eco1/`: the patches applied to a copy of the sources, the patched RTL synthesized, the changed registers' cones copied into the layout with no released cell moved, routed, repaired and streamed to GDS |
+| `make eco1-bench`, `make own-checks-eco1`, `make eco1-views`, `make eco1-picture` | The bench on the patched copy, the own checks on the ECO's layout, its views, and its picture with the added cells marked |
 
 `build/` holds every result and is never committed. Documents are in `doc/`: the
 [specification](doc/specification.rst), the [interface](doc/interface.rst), the
@@ -122,5 +132,7 @@ the [closure history](runs/closure_history.rst) ties those records together.
 
 - Release 1.0 is commit 8bedce8. Its run release-1 ended SIGNOFF FAIL, and the release carries
   the views of that run ([record of release 1.0](runs/release_1.rst)).
-- Release 1.1 is being built by run release-1.1 from commit 7831e09, and SIGNOFF PASS is
-  expected. Its verdict and figures replace this line when the run ends.
+- Release 1.1 is commit 7831e09. Its run release-1.1 ended SIGNOFF PASS under `--release` with
+  every own check passed, and the release carries the views of that run, headed `commit 7831e09,
+  run release-1.1` ([record of release 1.1](runs/release_1_1.rst)).
+- Release 1.2 will add ECO 1 (`COMMAND` bit 2, `CLEAR_COUNTERS`). It has not been built.
