@@ -48,7 +48,7 @@ Figures are from run release-1.1 at commit 7831e09 ([record of release 1.1](runs
 | Scan shift through every chain | no wrong bit | 16 chains, 10,940 flops, 0 wrong bits; `scan_out` gated low with `scan_en` low | `make scan-shift` |
 | Floorplan and chains | pass | pass | `make check-floorplan` |
 | Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on release 1.1's views | `make check-views` |
-| CI (clean clone, empty HOME) | passes | 9 of 9 steps in 12 minutes (the machine shared with the release run) | run ci-2924a96 (commit 2924a96), `bash .ci/run` |
+| CI (clean clone, empty HOME) | passes | 9 of 9 steps in 12 minutes | run ci-2845f71 (commit 2845f71, which differs from the latest only in this row), `bash .ci/run` |
 
 The clock figures at TT and FF from `make clock-report` are in the
 [fifth closure pass](runs/closure_5.rst).
