@@ -506,7 +506,8 @@ test or run that covers it.
        in a stream of hits and misses, the exact clear cycle found over 26 offsets through the
        parity log of a ``0x6`` write, a ``0x7`` write with all three effects checked, and a ``0x4``
        write refused during a core reset. The case fails on release 1.1's RTL, where bit 2 is
-       ignored.
+       ignored. Run release-1.2: test=apb passed in the ECO's sign-off, in the bench and at gate
+       level on the ECO's final netlist.
    * - R55
      - The sign-off's mutants check leaves one control mutant alive: ``u_tag_pipe.load_hits[31]``
        stuck at 0. No bench run counts 2\ :sup:`31` loads, so bit 31 never rises.
@@ -517,5 +518,6 @@ test or run that covers it.
        ``CLEAR_COUNTERS`` (ECO 1) only zeroes it. Counting up to bit 31 at one load a cycle takes
        2\ :sup:`31` cycles, hours of simulation against the 40 s that all bench runs share. The
        mutant stays listed.
-     - Sign-off mutants check of runs closure-14 and release-1.1 (19 of 20 control mutants). On
-       the patched copy of ECO 1 the draw differs, and all 20 control mutants were caught.
+     - Sign-off mutants check of runs closure-14, release-1.1 and release-1.2 (19 of 20 control
+       mutants). On the patched copy of ECO 1 the draw differs, and all 20 control mutants were
+       caught (trial and run release-1.2).

@@ -8,8 +8,12 @@ load-store unit (LSU) on its south edge and the vector register file (VRF) on it
 L2 link enters on the east short edge, and APB, clocks, resets and scan on the west short edge.
 Every port and register is described in *Interface of the L1 data cache*.
 
-This page describes release 1.1, which is commit 7831e09, built and signed off by run
-release-1.1 (SIGNOFF PASS under ``--release``). Every figure on this page comes from that run.
+This page describes release 1.2, which is commit 3267247: release 1.1 with ECO 1, which adds
+``COMMAND`` bit 2 (``CLEAR_COUNTERS``). Run release-1.2 built both and signed both off (SIGNOFF
+PASS under ``--release`` for release 1.1 and for the ECO), and every figure on this page comes
+from that run's ECO layout. The ECO moved no cell, pin or clock-tree buffer of release 1.1, so
+the outline, pins and power grid are release 1.1's, and so are the clock trees, which gained the
+three new flops as sinks.
 
 Outline and neighbors
 ---------------------
@@ -72,23 +76,23 @@ Clocks
 
 ``core_clk`` runs at 850 MHz (1176.4 ps in the constraints) and ``apb_clk`` at 100 MHz,
 asynchronous to it. In scan shift both run at 100 MHz. The LSU, VRF and L2 ports are all in
-``core_clk``. The block's trees start at its clock pins. The clock report of run release-1.1
-(``make clock-report``) gives their latency from the clock pin to every clock sink (registers and
-macro clock pins), over 10,901 sinks of ``core_clk`` and 49 of ``apb_clk``. It times the views'
-parasitics with no driver on the clock pin.
+``core_clk``. The block's trees start at its clock pins. The clock report of run release-1.2
+(``make eco1-clock-report``) gives their latency from the clock pin to every clock sink
+(registers and macro clock pins), over 10,903 sinks of ``core_clk`` and 50 of ``apb_clk``. It
+times the views' parasitics with no driver on the clock pin.
 
 =======  ======  ======  =====  ======  ======  =====
 Clock    ``core_clk`` (ps)      ``apb_clk`` (ps)
 -------  ---------------------  ---------------------
 Corner   Least   Mean    Most   Least   Mean    Most
 =======  ======  ======  =====  ======  ======  =====
-Slow     345.9   403.5   440.7  79.8    81.3    83.8
-Typical  269.5   310.5   340.1  57.1    58.6    60.5
-Fast     225.1   257.2   281.6  44.3    45.6    47.2
+Slow     345.9   403.6   440.7  79.8    82.5    86.4
+Typical  269.5   310.5   340.0  57.2    59.4    62.5
+Fast     225.1   257.2   281.6  44.3    46.3    48.9
 =======  ======  ======  =====  ======  ======  =====
 
 The port budgets below count from the mean clock arrival at the block's port registers. The
-sign-off of run release-1.1 measured that mean with the BUFx2 that the constraints put on the clock
+sign-off of run release-1.2 measured that mean with the BUFx2 that the constraints put on the clock
 pin. The clock report gives it for ``core_clk`` alone, without that buffer. The budgets refer to
 the sign-off figures.
 
@@ -96,9 +100,9 @@ the sign-off figures.
 Corner    ``core_clk``,     ``apb_clk``,      ``core_clk``,
           sign-off (ps)     sign-off (ps)     clock report (ps)
 ========  ================  ================  ==================
-Slow      375.1             75.6              403.0
-Typical   289.2             54.5              309.6
-Fast      240.1             42.6              256.1
+Slow      375.1             76.8              403.0
+Typical   289.3             55.4              309.6
+Fast      240.1             43.2              256.2
 ========  ================  ================  ==================
 
 Balance the LSU, VRF and L2 registers that face the block to the sign-off's mean arrival, so that
@@ -123,26 +127,26 @@ West   ``apb_*``       apb_clk    4.5 ns
 West   ``scan_*``      both       45% of the period
 =====  ==============  =========  ======================
 
-The worst slack that each interface met in the functional mode in the sign-off of run release-1.1
+The worst slack that each interface met in the functional mode in the sign-off of run release-1.2
 follows, in ps, with the corner of each figure in parentheses. An input's figure is the worst
 among the endpoints whose own worst path starts at that interface. The functional constraints
 hold ``scan_en`` at 0, so the scan outputs have no path there. In shift mode they met setup by
-376.8 ps at SS (``scan_en`` to ``scan_out[15]``) and hold by 73.6 ps at FF. Refresh the table
-after a new sign-off run with ``tclsh scripts/interface_slack.tcl build/signoff/l1d``, which
-prints it in this form.
+377.8 ps at SS (``scan_en`` to ``scan_out[15]``) and hold by 74.0 ps at FF. Refresh the table
+after a new sign-off run with ``tclsh scripts/interface_slack.tcl build/signoff/l1d_eco1``
+(``build/signoff/l1d`` for release 1.1), which prints it in this form.
 
 ======  =========  ============  ============  ============================================
 Edge    Direction  Setup         Hold          Worst setup path
 ======  =========  ============  ============  ============================================
-South   input      +31.4 (SS)    +9.0 (FF)     lsu_req_mask[49] to u_request.queue_count[1]$_SDFF_PN0_/D
-South   output     +399.9 (SS)   +84.5 (FF)    lsu_req_ready
-North   input      +42.2 (SS)    +10.4 (FF)    vrf_rsp_ready to u_bank0.u_return_gate.u_icg/ENA
-North   output     +372.4 (SS)   +39.6 (FF)    vrf_rsp_valid
-East    input      +31.7 (SS)    +9.0 (FF)     l2_fill_data[148] to u_l2_link.g_fill_entry[3].data_q[148]$_DFF_P_/D
-East    output     +26.6 (SS)    +48.0 (FF)    l2_req_data[226]
-West    input      +4945.4 (SS)  +20.7 (FF)    apb_pwrite to u_apb_regs.prdata_q[27]$_SDFFE_PN0P_/D
-West    output     +5284.8 (SS)  +56.1 (FF)    apb_pready
-Scan    input      +219.7 (SS)   +10.0 (FF)    scan_in[9] to u_l2_link.g_fill_entry[0].data_q[267]$_DFF_P_/SI
+South   input      +31.3 (SS)    +8.7 (FF)     lsu_req_mask[49] to u_request.queue_count[1]$_SDFF_PN0_/D
+South   output     +400.0 (SS)   +84.8 (FF)    lsu_req_ready
+North   input      +42.3 (SS)    +10.2 (FF)    vrf_rsp_ready to u_bank0.u_return_gate.u_icg/ENA
+North   output     +372.3 (SS)   +39.8 (FF)    vrf_rsp_valid
+East    input      +31.7 (SS)    +8.8 (FF)     l2_fill_data[148] to u_l2_link.g_fill_entry[3].data_q[148]$_DFF_P_/D
+East    output     +25.4 (SS)    +48.3 (FF)    l2_req_data[173]
+West    input      +4940.4 (SS)  +19.2 (FF)    apb_pwrite to u_apb_regs.prdata_q[27]$_SDFFE_PN0P_/D
+West    output     +5284.7 (SS)  +55.7 (FF)    apb_pready
+Scan    input      +219.6 (SS)   +10.4 (FF)    scan_in[9] to u_l2_link.g_fill_entry[0].data_q[267]$_DFF_P_/SI
 Scan    output     no path       no path       
 ======  =========  ============  ============  ============================================
 
@@ -191,16 +195,22 @@ link contract. In short:
 Scan
 ----
 
-The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. The chains invert,
-since the kit's scan flop has only an inverted output. Run release-1.1 stitched these lengths:
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Every scan flop
+inverts, since the kit's scan flop has only an inverted output, so a chain with an odd number of
+flops inverts from ``scan_in`` to ``scan_out`` and one with an even number does not. Release 1.1
+stitched the chains, and the ECO put its two new ``core_clk`` flops on chain 3 and its new
+``apb_clk`` flop on chain 15. Chain 15 therefore no longer inverts in release 1.2 (it did in
+release 1.1, with 49 flops), and every other chain inverts. The lengths in run release-1.2
+(``make eco1-scan-shift``):
 
-=======  ========  =====
-Chains   Clock     Flops
-=======  ========  =====
-0 to 13  core_clk  727 each
-14       core_clk  713
-15       apb_clk   49
-=======  ========  =====
+=========================  ========  =====
+Chains                     Clock     Flops
+=========================  ========  =====
+0 to 2, 4 to 13            core_clk  727 each
+3                          core_clk  729
+14                         core_clk  713
+15                         apb_clk   50
+=========================  ========  =====
 
 Each ``scan_out`` is gated with ``scan_en`` at stitching and driven through a buffer, so every
 ``scan_out`` is low while ``scan_en`` is 0. Hold ``scan_en`` at 0 in functional operation, and
@@ -225,8 +235,8 @@ VSS    50.88, 99.48, 148.08, 202.08, 250.68, 299.28, 347.88
 
 The block's limit of 3% static IR drop per rail is measured from these points and is the block's
 share, so the chip's own drop to the feed points comes on top. The grid runs a bundle of two M6
-strap pairs along each feed row, across the macro columns too. The sign-off of run release-1.1
-read the following static drop on the workload, for which it gave 46.54 mW at the typical corner.
+strap pairs along each feed row, across the macro columns too. The sign-off of run release-1.2
+read the following static drop on the workload, for which it gave 46.56 mW at the typical corner.
 
 =====  ========  =========  ============================
 Rail   Drop (%)  Drop (mV)  Worst point
@@ -250,13 +260,14 @@ has no via, so your own set-up for the chip needs the same cut.
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database in ``build/final`` into ``build/views``.
-It takes that database as it stands and rebuilds a view only when the content of its inputs
-changed. Each view names on its first line, in its own comment syntax, the commit that built it
-and the run (``make views RUN=NAME``, by default the commit). The commit carries ``-dirty`` when
-the tree differs from it outside ``runs/``. ``make -j3 views THREADS=1`` writes the three timing
-models side by side. The views of release 1.1 carry the header ``commit 7831e09, run
-release-1.1``.
+``make eco1-views`` builds release 1.2's views from the ECO's routed database in
+``build/eco1/final`` into ``build/eco1/views``, and ``make views`` builds release 1.1's from
+``build/final`` into ``build/views``. Each takes its database as it stands and rebuilds a view
+only when the content of its inputs changed. Each view names on its first line, in its own
+comment syntax, the commit that built it and the run (``make eco1-views RUN=NAME``, by default
+the commit). The commit carries ``-dirty`` when the tree differs from it outside ``runs/``. ``make -j3 views THREADS=1`` writes the three timing
+models side by side. The views of release 1.2 carry the header ``commit 3267247, run
+release-1.2``.
 
 =====================  ==========================================================================
 View                   Contents
@@ -278,7 +289,7 @@ View                   Contents
 The timing models carry neither on-chip variation nor clock uncertainty, since
 ``write_timing_model`` leaves both out. Apply your own to the block's arcs. Each output has one
 clock-to-output arc, the latest, and the setup and hold of an input are single values at zero
-input slew. The view check of run release-1.1 prints how far the block's own timing with 5%
+input slew. The view check of run release-1.2 prints how far the block's own timing with 5%
 variation goes beyond the model, as the largest figure over the ports of the four edges. The
 block needs more setup and more hold at its inputs than the model gives, and its outputs arrive
 later than the model's arc. The earliest change at an output comes before that arc, so time hold
@@ -288,7 +299,7 @@ at the neighbors' registers with the last column as the margin.
 Corner    Setup (ps)   Hold (ps)   Clock-to-output  Earliest output
                                    (ps)             change (ps)
 ========  ===========  ==========  ===============  ===============
-Slow      44.37        33.82       42.03            108.97
+Slow      44.37        33.82       42.15            108.98
 Typical   32.51        26.50       33.17            82.53
 Fast      25.86        22.15       28.86            67.87
 ========  ===========  ==========  ===============  ===============
@@ -296,8 +307,9 @@ Fast      25.86        22.15       28.86            67.87
 The models list ``VDD`` and ``VSS`` as plain inputs, so leave them unconnected in the top's
 netlist. There is no model of the shift mode.
 
-``make check-views`` compares the views with the layout at every corner, as recorded in *Hand-off
-views against the layout*. In run release-1.1 the abstract's outline, origin, pin names, pin
+``make eco1-check-views`` (``make check-views`` for release 1.1) compares the views with the
+layout at every corner, as recorded in *Hand-off views against the layout*. In run release-1.2
+the abstract's outline, origin, pin names, pin
 shapes (layer, position and direction) and pin edges equal the DEF, its blockages lie on M1 to M7
 alone, and nothing is on M8, M9, V7 or V8. Each model's setup, hold and clock-to-output were
 compared with the block's own port timing on the handed-off parasitics, for every port of the four
@@ -329,5 +341,9 @@ from the mean clock arrival at SS, beyond the sign-off's limit. The static IR dr
 VDD and 14.05% on VSS. The views of release 1.0 carry the header ``commit 8bedce8, run
 release-1``.
 
-The ECO planned as release 1.2, which adds ``COMMAND`` bit 2 (``CLEAR_COUNTERS``), is not in
-release 1.1.
+Release 1.1 is commit 7831e09, built by run release-1.1, whose sign-off ended SIGNOFF PASS under
+``--release``. Release 1.2's layout is release 1.1's with the ECO's 289 cells added, 529 nets
+routed again and the fill placed anew. In release 1.1, ``COMMAND`` bit 2 is ignored. Run
+release-1.2 signed release 1.1 off again beside the ECO, and *Release 1.2: run release-1.2*,
+section Sign-off of both configurations, gives both sets of figures. The views of
+release 1.1 carry the header ``commit 7831e09, run release-1.1``.

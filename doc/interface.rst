@@ -309,8 +309,10 @@ Scan
 ----
 
 In scan shift both clocks run at 100 MHz and ``scan_en`` is 1. There are 16 chains of at most
-1,200 flops. Chain 15 holds the ``apb_clk`` flops and chains 0 to 14 the ``core_clk`` flops. The
-chains invert, since the kit's scan flop has only an inverted output. Every output can toggle
+1,200 flops. Chain 15 holds the ``apb_clk`` flops and chains 0 to 14 the ``core_clk`` flops. Each
+scan flop inverts, since the kit's scan flop has only an inverted output, so a chain with an odd
+number of flops inverts. Every chain does so in release 1.1; from release 1.2, chain 15 holds an
+even number and does not. Every output can toggle
 during shift, so the neighbors must ignore this block while ``scan_en`` is 1, and a core reset must
 follow shift before functional traffic.
 

@@ -469,8 +469,9 @@ Scan and clock gating
 Every flop is a scan flop. The flow stitches 16 chains of at most 1,200 flops once the cells are
 placed globally. Chain 15 holds the ``apb_clk`` flops and chains 0 to 14 the ``core_clk`` flops, so
 no chain crosses clocks. The 10,895 flops of the built depth give fewer than 730 per core chain, and
-even the 13,389 flops of depth 3 stay below 900. The chains invert, since the kit's scan flop has
-only an inverted output.
+even the 13,389 flops of depth 3 stay below 900. Each scan flop inverts, since the kit's scan flop
+has only an inverted output, so a chain with an odd number of flops inverts from ``scan_in`` to
+``scan_out`` (in release 1.2, every chain but chain 15).
 
 The ``core_clk`` flops are grouped by the clock net at their pins. Each gated net is the output of
 one ``l1d_clock_gate``, and the remaining flops hang on ``core_clk`` itself. A link between two

@@ -94,6 +94,10 @@ release-1.1a    1      final    +25.2      -            +10.0       0         0 
 release-1.1     1      signoff  +25.2      0.0          +9.0        0         0     56.7%  `Release 1.1 <release_1_1.rst>`_
 eco1-trial      1      eco      +25.1      -            +9.9        0         0     -      `ECO 1 trial <eco1_trial.rst>`_
 eco1-trial      1      signoff  +25.2      0.0          +8.7        0         0     56.8%  `ECO 1 trial <eco1_trial.rst>`_
+eco-path        1      eco      +25.1      -            +9.9        0         0     -      `Release 1.2 <release_1_2.rst>`_
+release-1.2     1      signoff  +25.2      0.0          +9.0        0         0     56.7%  `Release 1.2 <release_1_2.rst>`_
+release-1.2     1      eco      +25.1      -            +9.9        0         0     -      `Release 1.2 <release_1_2.rst>`_
+release-1.2     1      signoff  +25.2      0.0          +8.7        0         0     56.8%  `Release 1.2 <release_1_2.rst>`_
 ==============  =====  =======  =========  ===========  ==========  ========  ====  =====  =================================
 
 Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up to rtl-fix,
@@ -110,4 +114,7 @@ eco-preview (and so of closure-13) stopped with a segmentation fault inside Open
 dropped; their ECO rows give the second round's figures. Sign-off TNS counts the setup endpoints of the
 functional mode at SS, without the output endpoints. Run release-1.1a is the first attempt of
 the release run, whose sign-off command refused ``--release`` together with ``--record``; its row
-gives the flow's extracted figures of its last ECO round.
+gives the flow's extracted figures of its last ECO round. Run release-1.2 has three rows: the
+sign-off of release 1.1 (``signoff/l1d.toml``), the ECO 1 stage (its repair step's extracted
+figures) and the sign-off of the ECO's layout (``signoff/l1d_eco1.toml``). Run eco-path made ECO
+1 in a clone of the same commit into which release-1.1's build folder had been copied.

@@ -69,19 +69,29 @@ if {$view eq "routed"} {
   gui::set_display_controls "Layers/*" color "#383838"
   gui::set_display_controls "Instances/StdCells/*" visible true
   gui::set_display_controls "Instances/Macro" visible true
-  set added_names [expr {[info exists ::env(PICTURE_ADDED)] ? $::env(PICTURE_ADDED) : {}}]
+  # Split the listed names on blanks, not as a Tcl list, which would drop their escapes
+  set added_names {}
+  if {[info exists ::env(PICTURE_ADDED)]} {
+    set added_names [regexp -all -inline {\S+} $::env(PICTURE_ADDED)]
+  }
   set added 0
+  set listed_found 0
   foreach inst [$block getInsts] {
-    if {[regexp {^eco[0-9]} [$inst getName]] || [lsearch -exact $added_names [$inst getName]] >= 0} {
+    set listed [expr {[lsearch -exact $added_names [$inst getName]] >= 0}]
+    if {[regexp {^eco[0-9]} [$inst getName]] || $listed} {
       gui::highlight_inst [$inst getName] 4
       incr added
+      incr listed_found $listed
     } elseif {[[$inst getMaster] isBlock]} {
       gui::highlight_inst [$inst getName] 0
     }
   }
-  puts "eco: $added added cells highlighted"
+  puts "eco: $added added cells highlighted, $listed_found of [llength $added_names] listed names among them"
   if {$added == 0} {
     error "no added cell found, so the picture would mark nothing"
+  }
+  if {$listed_found != [llength $added_names]} {
+    error "[expr {[llength $added_names] - $listed_found}] listed added cells are not in the database"
   }
 
 } else {

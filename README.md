@@ -9,49 +9,53 @@ of the GPU. The block is built on ASAP7 with the routing stack cut to M1 to M7, 
 4:1 strip of 385.776 by 96.390 um between the load-store unit (south) and the vector register
 file (north), with 8 data and 2 tag SRAM macros, placed flat.
 
-Release 1.1 is the signed-off block. Its run release-1.1, one `make signoff` in a clean clone of
-commit 7831e09 with the sign-off command under `--release`, ended SIGNOFF PASS in both modes at
-every corner with every own check passed, and its hand-off views passed their own check. The
-[closure history](runs/closure_history.rst) tells how the closure passes got there. ECO 1, which
-lets software clear the load counters, is ready as release 1.2 and has been tried on release
-1.1's database, but release 1.2 has not been built yet.
+Release 1.2 is the signed-off block and the hand-off: release 1.1 with ECO 1, which lets
+software clear the load counters (`COMMAND` bit 2, `CLEAR_COUNTERS`). The ECO was made on release
+1.1's routed database without moving, removing or resizing any of its cells. Run release-1.2,
+one `make signoff` in a clean clone of commit 3267247 with the sign-off command under
+`--release`, rebuilt release 1.1, made the ECO, and ended SIGNOFF PASS for both, in both modes
+at every corner, with every own check passed on both layouts; release 1.2's hand-off views passed
+their own check. The [closure history](runs/closure_history.rst) tells how the closure passes got
+to release 1.1.
 
-![Overview of release 1.1's layout (run release-1.1): macros in green, standard cells in grey, clock tree in red](runs/release_1_1_small.png)
+![Release 1.2's layout (run release-1.2's final database): the 289 cells that ECO 1 added in red, macros in green, release 1.1's cells in grey](runs/release_1_2_small.png)
 
 ## Targets and results
 
-Figures are from run release-1.1 at commit 7831e09 ([record of release 1.1](runs/release_1_1.rst)), except for the CI row. Its final database is byte for byte that of runs closure-14 and closure-15.
+Figures are from run release-1.2 at commit 3267247 ([record of release 1.2](runs/release_1_2.rst)), on the ECO's layout and its patched RTL (`signoff/l1d_eco1.toml`), except for the CI row. The same run signed off release 1.1 (`signoff/l1d.toml`) with the figures of [release 1.1's record](runs/release_1_1.rst).
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`: 29 passed, `lock` and `record` among them; not applicable: frozen, antenna, rebuilt, levels, faults | sign-off verdict under `--release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release` for both configurations: ECO 1's with 30 passed, `lock`, `frozen`, `goals` and `record` among them (not applicable: antenna, rebuilt, levels, faults); release 1.1's with 29 passed | sign-off verdict under `--release` |
+| ECO 1 kept release 1.1 | no released cell moved, removed or resized; ports, pins, outline, placement and clock tree frozen | 0 moved, 0 removed, 0 resized; the frozen items unchanged but the three new flops | sign-off frozen and goals |
+| ECO 1 size | at most 420 cells added and 840 nets rerouted (bounds from the patch's 280 cells) | 289 cells added, 529 nets rerouted | sign-off goals |
 | Load-hit throughput | at least 108.8 GB/s | 108.81 GB/s | sign-off bench |
 | Load-hit latency | at most 5 cycles | 4 cycles | sign-off bench |
 | Full-line store rate | 1 per 3 cycles at depth 1 | 3.00 cycles a line | sign-off bench |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 100% lines, 98.8% branches; 30 of 30 and 19 of 20 | sign-off |
-| Cells | about 48,000 (estimate, locked ceiling 96,000) | 44,962 at synthesis, depth 1; 39,056 logic cells in the final netlist by sign-off's count (buffers and ties aside); 56,369 placed | sign-off size and placement |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs on the patched copy; 100% lines, 98.8% branches; 30 of 30 and 20 of 20 | sign-off |
+| Cells | about 48,000 (estimate, locked ceiling 96,000) | 44,962 at synthesis of release 1.1, depth 1; the patched RTL synthesizes to 42,159, of which 36,868 logic cells by sign-off's count (buffers and ties aside); 56,658 placed in release 1.2 | sign-off size and placement |
 | Die area (locked goal) | 37,180 to 37,190 um2 | 37,185 um2 | sign-off goals |
 | Register names to the final netlist | the rtl check passes | pass | sign-off |
-| Clock insertion at SS, all sinks | aim about 300 ps | 345.9 to 440.7 ps, mean 403.5 ps (routed) | `make clock-report` on the views' parasitics |
-| Port-register skew | within 58.8 ps of the mean, every corner | 39.2 ps at SS, 28.4 at TT, 22.7 at FF (0 of 5,058 over) | sign-off clocks |
+| Clock insertion at SS, all sinks | aim about 300 ps | 345.9 to 440.7 ps, mean 403.6 ps (routed) | `make eco1-clock-report` on the views' parasitics |
+| Port-register skew | within 58.8 ps of the mean, every corner | 39.2 ps at SS, 28.4 at TT, 22.8 at FF (0 of 5,058 over) | sign-off clocks |
 | Clock-pin slew at TT | at most 60 ps | 37.9 ps | sign-off clocks |
-| Hold delay cells | review row R28: 5,000 to 6,500 | 5,042 delay cells and 127 hold buffers, 5,169 in all | final database (probe count) |
-| Global-route overflow | 0 | 0 | global-route stage |
-| Setup at SS with OCV, routed | 0 | met: +25.2 ps (output setup +26.6 ps, `l2_req_data[226]`); +117.3 ps at TT, +155.7 ps at FF | sign-off slack |
-| Hold at SS, TT and FF, routed | 0 | met: +12.7, +12.0 and +9.0 ps | sign-off slack |
+| Hold delay cells | review row R28: 5,000 to 6,500 | 5,042 delay cells and 127 hold buffers in release 1.1, 5,169 in all; the ECO added none | release 1.1's final database (probe count) |
+| Global-route overflow | 0 | 0 | release 1.1's global-route stage |
+| Setup at SS with OCV, routed | 0 | met: +25.2 ps (output setup +25.4 ps, `l2_req_data[173]`); +116.0 ps at TT, +155.9 ps at FF | sign-off slack |
+| Hold at SS, TT and FF, routed | 0 | met: +12.6, +13.3 and +8.7 ps | sign-off slack |
 | Slew, capacitance, fanout | Liberty and SDC limits; a buffer at every port | met at every corner in both modes (worst slew 287.4 ps against 320 ps); every port buffered | sign-off electrical |
-| Static IR drop | at most 3% per rail (estimate) | 1.96% on VDD, 2.75% on VSS at 46.5 mW | sign-off ir |
+| Static IR drop | at most 3% per rail (estimate) | 1.96% on VDD, 2.75% on VSS at 46.6 mW | sign-off ir |
 | Gate-level bench, equivalence, crossings | pass | pass | sign-off |
 | Routing, DRC, LVS | clean | pass | sign-off |
-| SLVT share | at most 28% of cells | 5.3% SLVT (2,965 of 56,369 cells) | `make slvt-share` |
-| No shape on M8, M9, V7, V8 | none | none in GDS or DEF | `make check-layers` |
-| Scan shift through every chain | no wrong bit | 16 chains, 10,940 flops, 0 wrong bits; `scan_out` gated low with `scan_en` low | `make scan-shift` |
-| Floorplan and chains | pass | pass | `make check-floorplan` |
-| Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on release 1.1's views | `make check-views` |
-| CI (clean clone, empty HOME) | passes | 9 of 9 steps in 12 minutes | run ci-2845f71 (commit 2845f71, which differs from the latest only in this row), `bash .ci/run` |
+| SLVT share | at most 28% of cells | 5.4% SLVT (3,040 of 56,658 cells) | `make eco1-slvt-share` |
+| No shape on M8, M9, V7, V8 | none | none in GDS or DEF | `make eco1-check-layers` |
+| Scan shift through every chain | no wrong bit | 16 chains, 10,943 flops, 0 wrong bits; `scan_out` gated low with `scan_en` low | `make eco1-scan-shift` |
+| Floorplan and chains | pass | pass | `make eco1-check-floorplan` |
+| Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on release 1.2's views | `make eco1-check-views` |
+| CI (clean clone, empty HOME) | passes | @@CI@@ | @@CIRUN@@ |
 
-The clock figures at TT and FF from `make clock-report` are in the
-[fifth closure pass](runs/closure_5.rst).
+The clock figures at TT and FF from `make eco1-clock-report` are in the
+[record of release 1.2](runs/release_1_2.rst).
 
 Figures from the bench rest on the project's own models of the SRAM macros. Every figure on
 timing and power rests on abstract macros with a typical-only view and is an estimate.
@@ -68,17 +72,20 @@ from synthesis to GDS with the scripted clock tree and the routed ECO stage, the
 with their own check, the integration notes, and the project's own checks (scan shift
 simulation, four-state simulation, SLVT share, floorplan, layer and view checks), each seen to
 fail on a bad input. Every sign-off check is closed in run closure-14, run closure-15 repeated
-its figures from an untouched clean clone, and run release-1.1 built release 1.1 with them. The
-ECO 1 stage (the patches in `eco/`, `flow/eco1.tcl` and its sign-off configuration
-`signoff/l1d_eco1.toml`) passed sign-off and every own check on a trial on release 1.1's
-database ([ECO 1 trial](runs/eco1_trial.rst)). The RTL is frozen at commit 9a7f6ad, with
-one change since, which the [closure history](runs/closure_history.rst) lists with its reason.
+its figures from an untouched clean clone, and run release-1.1 built release 1.1 with them. ECO 1
+(the patches in `eco/`, `flow/eco_patch.py`, `flow/eco1.tcl` and its sign-off configuration
+`signoff/l1d_eco1.toml`) passed sign-off and every own check first on a trial
+([ECO 1 trial](runs/eco1_trial.rst)) and then in run release-1.2, which built release 1.2 from a
+clean clone. The RTL of release 1.1 is frozen at commit 9a7f6ad, with one change since, which the
+[closure history](runs/closure_history.rst) lists with its reason; ECO 1's RTL change is the patch
+`eco/clear_counters_rtl.patch`, applied at build time.
 The block is placed flat as one level, so there is no hierarchy to time flat.
 
 Open:
 
-- The mean clock insertion at SS over all sinks is 403.5 ps in release 1.1 (`make
-  clock-report`), against the aim of about 300 ps (closure-10 had 479.7 ps). The tree itself is
+- The mean clock insertion at SS over all sinks is 403.6 ps in release 1.2 (`make
+  eco1-clock-report`; 403.5 ps in release 1.1), against the aim of about 300 ps (closure-10 had
+  479.7 ps). The tree itself is
   unchanged since the fourth closure pass. Trials of legal tree nodes and of tap
   balancing are recorded in [clock tree after global routing](runs/clock_tree_routing.rst), and
   neither is in the flow.
@@ -91,10 +98,9 @@ Open:
 - One control mutant survives in the mutants check: `u_tag_pipe.load_hits[31]` stuck at 0 in
   the load-hit counter's increment (`rtl/l1d_tag_pipe.sv`). That bit rises only after 2^31 load
   hits, which no bench run reaches, and the bench may not reach into the design to load the
-  counter (review row R55). The bar of 14 of 20 is met with 19.
-- Release 1.2 (ECO 1) is still to be built from one clean `make signoff`, which now rebuilds
-  release 1.1, makes the ECO and judges both configurations. That path has been dry-run, and its
-  stages and checks were run one by one on the trial, but not yet end to end in a clean clone.
+  counter (review row R55). The bar of 14 of 20 is met with 19 in release 1.1's configuration.
+  The mutants drawn on ECO 1's patched copy do not include it (20 of 20 caught there), but the
+  same reasoning holds for release 1.2.
 
 ## Using the repository
 
@@ -120,7 +126,7 @@ platform is read from `$FLOW_HOME/platforms/asap7` at build time.
 | `make overview-picture` | The overview picture of macros, cells and clock tree (ImageMagick's `magick` makes the small copy) |
 | `make scan-shift`, `make slvt-share`, `make check-layers`, `make check-floorplan` | The own checks on the final layout; each has a `-bad` twin that must fail |
 | `make eco1` | ECO 1 on release 1.1's routed database into `build/eco1/`: the patches applied to a copy of the sources, the patched RTL synthesized, the changed registers' cones copied into the layout with no released cell moved, routed, repaired and streamed to GDS |
-| `make eco1-bench`, `make own-checks-eco1`, `make eco1-views`, `make eco1-picture` | The bench on the patched copy, the own checks on the ECO's layout, its views, and its picture with the added cells marked |
+| `make eco1-bench`, `make own-checks-eco1`, `make eco1-views [RUN=name]`, `make eco1-check-views`, `make eco1-clock-report`, `make eco1-picture` | The bench on the patched copy, the own checks on the ECO's layout, release 1.2's views into `build/eco1/views/` and their check, its clock report, and its picture with the added cells marked |
 
 `build/` holds every result and is never committed. Documents are in `doc/`: the
 [specification](doc/specification.rst), the [interface](doc/interface.rst), the
@@ -135,4 +141,8 @@ the [closure history](runs/closure_history.rst) ties those records together.
 - Release 1.1 is commit 7831e09. Its run release-1.1 ended SIGNOFF PASS under `--release` with
   every own check passed, and the release carries the views of that run, headed `commit 7831e09,
   run release-1.1` ([record of release 1.1](runs/release_1_1.rst)).
-- Release 1.2 will add ECO 1 (`COMMAND` bit 2, `CLEAR_COUNTERS`). It has not been built.
+- Release 1.2 is commit 3267247: release 1.1 with ECO 1 (`COMMAND` bit 2, `CLEAR_COUNTERS`).
+  Its run release-1.2 ended SIGNOFF PASS under `--release` for release 1.1 and for the ECO, with
+  every own check passed on both layouts, and the release carries the ECO's views of that run
+  (`make eco1-views`), headed `commit 3267247, run release-1.2`
+  ([record of release 1.2](runs/release_1_2.rst)). It is the hand-off.
