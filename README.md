@@ -52,7 +52,7 @@ Figures are from run release-1.2 at commit 3267247 ([record of release 1.2](runs
 | Scan shift through every chain | no wrong bit | 16 chains, 10,943 flops, 0 wrong bits; `scan_out` gated low with `scan_en` low | `make eco1-scan-shift` |
 | Floorplan and chains | pass | pass | `make eco1-check-floorplan` |
 | Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on release 1.2's views | `make eco1-check-views` |
-| CI (clean clone, empty HOME) | passes | @@CI@@ | @@CIRUN@@ |
+| CI (clean clone, empty HOME) | passes | 9 of 9 steps in 9 minutes | run ci-1d16c4b (commit 1d16c4b, which differs from the latest only in this row), `bash .ci/run` |
 
 The clock figures at TT and FF from `make eco1-clock-report` are in the
 [record of release 1.2](runs/release_1_2.rst).
