@@ -77,7 +77,7 @@ $(BACK)/place.settings: FORCE
 	@echo "PLACE_DENSITY=$(PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(BACK)/5_gplace.odb $(BACK)/chains.txt &: flow/place.tcl flow/scan_stitch.tcl $(BACK)/4_scan.odb $(BACK)/place.settings
+$(BACK)/5_gplace.odb $(BACK)/chains.txt &: flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl $(BACK)/4_scan.odb $(BACK)/place.settings
 	$(call run_stage,flow/place.tcl,5_gplace,PLACE_STEP=global PLACE_DENSITY=$(PLACE_DENSITY) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN))
 
 $(BACK)/6_placed.odb: flow/place.tcl $(BACK)/5_gplace.odb

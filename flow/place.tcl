@@ -19,7 +19,8 @@ if {$::env(PLACE_STEP) eq "global"} {
   }
   global_placement {*}$drivers -density $::env(PLACE_DENSITY)
 
-  # Stitch the chains along the placement
+  # Spread the spare cells, then stitch the chains along the placement
+  source [file join [file dirname [info script]] spares.tcl]
   source [file join [file dirname [info script]] scan_stitch.tcl]
 
   check_constraints

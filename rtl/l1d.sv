@@ -162,6 +162,7 @@ module l1d #(
   logic                 command_invalidate;
   logic                 command_taken;
   logic                 command_clear_errors;
+  logic                 command_clear_counters;
 
   logic [3:0]           sram_enable;
   logic [3:0]           sram_write;
@@ -257,6 +258,7 @@ module l1d #(
     .clear_system          (clear_system),
     .cfg_no_allocate       (cfg_no_allocate),
     .clear_errors          (command_clear_errors),
+    .clear_counters        (command_clear_counters),
     .vrf_rsp_ready         (vrf_rsp_ready),
     .stall                 (stall),
     .mshr_available        (mshr_available),
@@ -510,6 +512,7 @@ module l1d #(
     .command_invalidate   (command_invalidate),
     .command_taken        (command_taken),
     .command_clear_errors (command_clear_errors),
+    .command_clear_counters (command_clear_counters),
     .status_link_up       (link_up),
     .status_ack_error     (ack_error),
     .status_parity_error  (parity_error),

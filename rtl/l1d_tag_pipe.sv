@@ -25,6 +25,7 @@ module l1d_tag_pipe #(
   input  logic                          clear_system,
   input  logic                          cfg_no_allocate,
   input  logic                          clear_errors,
+  input  logic                          clear_counters,
   input  logic                          vrf_rsp_ready,
 
   output logic                          stall,
@@ -738,13 +739,22 @@ module l1d_tag_pipe #(
     end
   end
 
+  // Clear the counts ahead of a load in the same cycle
+  logic [31:0] load_hits_base;
+  logic [31:0] load_misses_base;
+
+  assign load_hits_base = clear_counters ? 32'd0 : load_hits;
+  assign load_misses_base = clear_counters ? 32'd0 : load_misses;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       load_hits <= 32'd0;
       load_misses <= 32'd0;
-    end else if (d_advance) begin
-      if (d_count_hit) load_hits <= load_hits + 32'd1;
-      if (d_count_miss) load_misses <= load_misses + 32'd1;
+    end else begin
+      if (d_advance && d_count_hit) load_hits <= load_hits_base + 32'd1;
+      else if (clear_counters) load_hits <= 32'd0;
+      if (d_advance && d_count_miss) load_misses <= load_misses_base + 32'd1;
+      else if (clear_counters) load_misses <= 32'd0;
     end
   end
 
