@@ -12,7 +12,6 @@ include flow/back.mk
 include flow/final.mk
 include flow/views.mk
 include flow/scan.mk
-include flow/eco1.mk
 include flow/signoff.mk
 include tb/bench.mk
 include model/model.mk

@@ -468,10 +468,11 @@ Scan and clock gating
 
 Every flop is a scan flop. The flow stitches 16 chains of at most 1,200 flops once the cells are
 placed globally. Chain 15 holds the ``apb_clk`` flops and chains 0 to 14 the ``core_clk`` flops, so
-no chain crosses clocks. The 10,895 flops of the built depth give fewer than 730 per core chain, and
-even the 13,389 flops of depth 3 stay below 900. Each scan flop inverts, since the kit's scan flop
-has only an inverted output, so a chain with an odd number of flops inverts from ``scan_in`` to
-``scan_out`` (in release 1.2, every chain but chain 15).
+no chain crosses clocks. In release 2.0 the layout holds 11,017 flops, 74 of them spares, which
+give 731 flops to each core chain and 52 to chain 15. The 13,389 flops of depth 3 with the spares
+would stay below 900 a chain. Each scan flop inverts, since the kit's scan flop has only an
+inverted output, so a chain with an odd number of flops inverts from ``scan_in`` to ``scan_out``
+(in release 2.0, as in release 1.2, every chain but chain 15).
 
 The ``core_clk`` flops are grouped by the clock net at their pins. Each gated net is the output of
 one ``l1d_clock_gate``, and the remaining flops hang on ``core_clk`` itself. A link between two
@@ -627,6 +628,66 @@ Port registers             375 ps  400 ps  419 ps  25 ps
 
 These figures are from run tree-dev on the placed database of run rtl-freeze. The routed figures
 at each corner come from ``scripts/clock_report.tcl`` and are recorded in the run records.
+
+Spare cells
+-----------
+
+From release 2.0 the layout carries spare cells, so that a fix after tape-out can be made in the
+metal masks alone. They are the one exception to the rule that every cell serves the function.
+A spare's inputs are tied and its output is open until a metal-only ECO wires it in, and such an
+ECO adds, removes, moves and resizes no cell. The spares serve fixes of a few gates and one or two
+registers, such as a status bit or a corrected condition. A change of ECO 1's size (276 gates)
+needs a new base.
+
+The spares stand in 37 clusters of 17 spare cells and 2 tie cells, 703 cells in all (about 1.2% of
+the placed cells). The flow
+places the clusters on a grid in each channel of rows between the macro columns, as few per
+channel as keep every row within 26 um (Manhattan) of a cluster's center, which leaves 4 um of the
+30 um rule for the spread of a legalized cluster. The grid is 2 by 3 clusters in each of the five
+channels of rows of 39.5 by 94.2 um (pitches of about 20 and 31 um, 25.6 um to the farthest row
+point), 1 by 3 in the west end (12 um wide) and 1 by 4 in the east end (23.5 um wide). A pitch of 25
+by 30 um would have given 2 by 4 clusters a channel, 49 in all, because the macro columns cut the
+core into channels narrower than two pitches.
+
+===================  =====  ===============================================================
+Cell                 Count  Use
+===================  =====  ===============================================================
+``SDFHx1`` (LVT)     2      A register, on ``core_clk`` (``apb_clk`` in the cluster nearest
+                            the APB registers) and on a scan chain
+``HB1xp67`` (RVT)    1      Short hold delay, 17 ps at FF
+``HB4xp67`` (RVT)    1      Long hold delay, 41 ps at FF
+``INVx1``, ``INVx2`` 2      Inverters
+``BUFx2``, ``BUFx4`` 2      Buffers; the x4 drives a long wire
+``NAND2x1``          2
+``NOR2x1``           2
+``AND2x2``           1
+``OR2x2``            1
+``AOI22x1``          1
+``OAI22x1``          1
+``XOR2x1``           1
+``TIELOx1``          2      Ties for the cluster's 30 spare inputs, 15 each
+===================  =====  ===============================================================
+
+The logic spares are LVT cells, and the delay cells are the RVT ones that the flow's hold repair
+uses, because a metal-only change cannot add the delay that a new path between distant leaves of
+the clock tree can need. A spare is named ``spare_cNN_TYPE_K``: cluster ``NN``, cell type ``TYPE``
+without the library suffix, and index ``K`` in the cluster.
+
+The flow inserts the clusters after global placement and before scan stitching, and legalizes them
+with the rest of the cells. The spare flops hang on the clock root before the tree is built, so the
+tree takes them as ungated sinks. They are stitched into the chains like every other flop, so their
+shift links get the flow's hold repair, and a used spare flop keeps its links and changes only its
+``D`` and its output's loads. Their ``D`` is tied low. They carry no dont_touch, which would stop the
+tree builder. The logic spares, the ties and the tie nets are dont_touch, so repair neither uses nor
+removes them, and an ECO clears it on the spares that it uses.
+
+An ECO writes the list of the spares it uses (empty in release 2.0). The spares check
+(``make check-spares``) counts the spares by type and cluster, checks that every standard cell lies
+within 30 um of a cluster's center, and that every spare flop sits on a chain and is clocked from
+its clock port through nothing but buffers and pairs of inverters. For every spare that is not on
+the list it checks that every input is tied to a tie cell of its own cluster and that no output is
+loaded (a flop's output only by its chain link). It also checks that every listed spare is changed.
+``spares.csv`` among the hand-off views gives each spare's instance, cell, place and clock net.
 
 Floorplan
 ---------
@@ -878,6 +939,12 @@ register's name gave 41,118 cells, and the register-only fill FIFO gate enable 4
 is not explained yet, beyond ABC's mapping, which moved by about 800 cells for a one-gate variant
 of the enable. Layout then adds cells, counted on the timing-stage database of run closure-int.
 
+The RTL changed once more after freeze, for release 2.0: it takes in ECO 1's ``CLEAR_COUNTERS``
+(``COMMAND`` bit 2), because release 1.2 released that change as an ECO on release 1.1's layout
+(review row R54) and the new base must carry it. Synthesized in run t20a, this RTL gives 42,169
+cells with 10,943 flops. The drop of about 2,800 cells against commit 2cc70ae was not examined
+beyond ABC's mapping, and the ECO's own synthesis of the same change gave 42,159.
+
 ===============================================  =======
 Cells after the timing stage, run closure-int    Count
 ===============================================  =======
@@ -888,6 +955,9 @@ Hold delay cells                                 7,840
 Tap cells                                        5,761
 Macros                                           10
 ===============================================  =======
+
+From release 2.0 the layout also holds the 703 cells of the spare clusters (see `Spare cells`_),
+which serve no function until a metal-only ECO wires them in.
 
 As built, the block takes back-to-back full-line stores at one every three cycles. At depth 2 or
 more the rate is one every two cycles, when the L2 returns each request credit in the cycle after

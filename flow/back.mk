@@ -35,7 +35,8 @@ define run_stage
 	  2>&1 | tee $(BACK)/logs/$(2).log
 endef
 
-.PHONY: floorplan pdn scan gplace place cts timing shift-hold groute route eco final check-floorplan check-floorplan-bad back-clean FORCE
+.PHONY: floorplan pdn scan gplace place cts timing shift-hold groute route eco swap final check-floorplan check-floorplan-bad \
+  check-spares check-spares-bad back-clean FORCE
 
 floorplan: $(BACK)/2_floorplan.odb
 pdn: $(BACK)/3_pdn.odb
@@ -48,6 +49,7 @@ shift-hold: $(BACK)/9_shift.odb
 groute: $(BACK)/10_groute.odb
 route: $(BACK)/11_route.odb
 eco: $(BACK)/12_eco.odb
+swap: $(BACK)/12_swap.odb
 final: $(FINAL)/l1d.odb
 
 # Track inputs by content, so a rewritten but equal file rebuilds nothing
@@ -141,8 +143,12 @@ $(BACK)/12_eco.odb: flow/eco.tcl flow/hold_delays.tcl $(BACK)/11_route.odb $(RCX
 	$(call run_stage,flow/eco.tcl,12_eco_after,$(ECO_ENV) ECO_STEP=extract ECO_DB=12_eco ECO_REPORT=12_eco_after) \
 	  || { rm -f $@; exit 1; }
 
+# Take the last setup misses back over the margin by threshold-voltage swaps
+$(BACK)/12_swap.odb: flow/swap.tcl $(BACK)/12_eco.odb
+	$(call run_stage,flow/swap.tcl,12_swap,$(TREE_ENV))
+
 # Final database, DEF and netlist
-$(FINAL)/l1d.odb $(FINAL)/l1d.def $(FINAL)/l1d.v &: flow/final.tcl $(BACK)/12_eco.odb
+$(FINAL)/l1d.odb $(FINAL)/l1d.def $(FINAL)/l1d.v &: flow/final.tcl $(BACK)/12_swap.odb
 	$(call run_stage,flow/final.tcl,13_final,FINAL_DIR=$(FINAL))
 
 # Hold the placed design to the floorplan and scan targets
@@ -161,6 +167,26 @@ check-floorplan-bad: $(BACK)/6_placed.odb $(BACK)/chains.txt scripts/check_floor
 	  if [ $$? -eq 0 ]; then echo "check_floorplan passed a database with a turned macro"; exit 1; fi
 	grep -q "^FAIL macro orientation" $(BACK)/logs/check_floorplan_bad.log
 	@echo "check_floorplan failed on the turned macro, as it must"
+
+# Hold the spare cells to their rules, with the spares that metal-only ECOs use listed
+SPARES_USED ?= flow/spares_used.txt
+
+check-spares: $(FINAL)/l1d.odb $(BACK)/chains.txt scripts/check_spares.tcl $(SPARES_USED)
+	@mkdir -p $(BACK)/logs
+	set -o pipefail; CHECK_DB=$(FINAL)/l1d.odb SPARES_CHAINS=$(BACK)/chains.txt SPARES_USED=$(SPARES_USED) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl 2>&1 | tee $(BACK)/logs/check_spares.log
+
+# Show that the check fails on a spare wired in without being listed
+check-spares-bad: $(FINAL)/l1d.odb $(BACK)/chains.txt scripts/check_spares.tcl tests/cases/used_spare.tcl $(SPARES_USED)
+	@mkdir -p $(BACK)/logs $(BACK)/bad
+	SOURCE_DB=$(FINAL)/l1d.odb CHECK_DB=$(BACK)/bad/used_spare.odb $(OPENROAD) -no_init -no_splash -exit \
+	  tests/cases/used_spare.tcl
+	set -o pipefail; CHECK_DB=$(BACK)/bad/used_spare.odb SPARES_CHAINS=$(BACK)/chains.txt SPARES_USED=$(SPARES_USED) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl 2>&1 | tee $(BACK)/logs/check_spares_bad.log; \
+	  if [ $$? -eq 0 ]; then echo "check_spares passed a database with an unlisted spare wired in"; exit 1; fi
+	grep -q "^FAIL unused spares .*spare_c00_INVx1_0 A off its ties; spare_c00_NAND2x1_0 Y loaded" \
+	  $(BACK)/logs/check_spares_bad.log
+	@echo "check_spares failed on the unlisted spare, as it must"
 
 back-clean:
 	rm -rf $(BACK)/*.odb $(BACK)/eco $(BACK)/inputs.md5 $(BACK)/place.settings $(BACK)/chains.txt $(BACK)/feedpoints.toml $(BACK)/*.png \

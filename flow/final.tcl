@@ -1,7 +1,7 @@
 # Final database, DEF and netlist
 
 source [file join [file dirname [info script]] common.tcl]
-read_stage 12_eco
+read_stage 12_swap
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 

@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SLVT_LIMIT_PCT := 28
 
-.PHONY: signoff signoff-command signoff-command-eco1 own-checks slvt-share slvt-share-bad
+.PHONY: signoff signoff-command own-checks slvt-share slvt-share-bad
 
 # SLVT share of the final netlist
 slvt-share: $(FINAL)/l1d.v
@@ -23,7 +23,7 @@ signoff-command: $(FINAL)/l1d.odb $(FINAL)/l1d.gds $(SYNTH)/l1d.v
 
 # Run the own checks, each to its end, and fail if any failed
 OWN_CHECKS := scan-shift scan-shift-bad fourstate slvt-share slvt-share-bad check-floorplan check-floorplan-bad \
-  check-layers check-layers-bad check-views check-views-bad
+  check-spares check-spares-bad check-layers check-layers-bad check-views check-views-bad
 
 own-checks:
 	@failed=""; \
@@ -34,12 +34,26 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
 
-# Rebuild the release and its ECO to GDS, then run the command on both configurations and the own
-# checks on both layouts, each whatever the others gave
-signoff: $(FINAL)/l1d.gds $(ECO1_FINAL)/l1d.gds
+# Rebuild the layout to GDS, then run the command and the own checks side by side
+# Both only read the final layout. The command's output is kept in a log and printed when the
+# own checks are done, and the target fails if either failed.
+signoff: $(FINAL)/l1d.gds
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-command || status=1; \
-	$(MAKE) --no-print-directory signoff-command-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-command > $(BUILD)/signoff/command.log 2>&1 & command=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	wait $$command || status=1; \
+	cat $(BUILD)/signoff/command.log; \
 	exit $$status
+
+# Pins and outline of release 1.2, the start of the frozen interface
+# Release 1.2's final database comes from a make signoff at its commit, 3267247, where it is
+# build/eco1/final/l1d.odb; the committed file was written from run release-1.2's.
+PINS_DEF := signoff/release_1_2_pins.def
+
+.PHONY: pins-def
+
+pins-def:
+	@test -n "$(PINS_FROM_DB)" || { echo "pins-def: give PINS_FROM_DB, release 1.2's final database"; exit 1; }
+	PINS_FROM_DB=$(PINS_FROM_DB) PINS_DEF=$(PINS_DEF) PINS_RELEASE="release 1.2" PINS_RUN=$(RUN) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/pins_def.tcl

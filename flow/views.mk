@@ -18,7 +18,8 @@ VIEWS_COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD
 RUN ?= $(VIEWS_COMMIT)
 
 VIEW_FILES := $(VIEWS)/l1d.gds $(VIEWS)/l1d.lef $(VIEWS)/l1d.v $(VIEWS)/l1d_sim.v $(VIEWS)/l1d_func.sdc \
-  $(VIEWS)/l1d_shift.sdc $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/l1d_$(corner).lib $(VIEWS)/l1d_$(corner).spef)
+  $(VIEWS)/l1d_shift.sdc $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/l1d_$(corner).lib $(VIEWS)/l1d_$(corner).spef) \
+  $(VIEWS)/spares.csv
 
 .PHONY: views views-clean
 .SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/l1d_$(corner).lib $(VIEWS_CHECK)/port_timing_$(corner).txt)
@@ -35,8 +36,9 @@ $(VIEWS_WORK)/%.inputs: FORCE
 	@md5sum $(filter-out FORCE,$^) $(FROM_FINAL) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(VIEWS_WORK)/lef.inputs $(VIEWS_WORK)/parasitics.inputs $(VIEWS_WORK)/netlist.inputs: FROM_FINAL = $(VIEWS_DB)
-$(VIEWS_WORK)/lef.inputs $(VIEWS_WORK)/netlist.inputs: flow/views.tcl
+$(VIEWS_WORK)/lef.inputs $(VIEWS_WORK)/parasitics.inputs $(VIEWS_WORK)/netlist.inputs $(VIEWS_WORK)/spares.inputs: \
+  FROM_FINAL = $(VIEWS_DB)
+$(VIEWS_WORK)/lef.inputs $(VIEWS_WORK)/netlist.inputs $(VIEWS_WORK)/spares.inputs: flow/views.tcl
 $(VIEWS_WORK)/parasitics.inputs: flow/views.tcl $(RCX_RULES)
 $(VIEWS_WORK)/gds.inputs: FROM_FINAL = $(VIEWS_FINAL)/l1d.gds
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(VIEWS_WORK)/timing_$(corner).inputs: FROM_FINAL = $(VIEWS_DB)))
@@ -66,6 +68,11 @@ $(VIEWS_WORK)/l1d.spef: $(VIEWS_WORK)/parasitics.inputs
 $(VIEWS_WORK)/l1d.v $(VIEWS_WORK)/l1d_sim.v &: $(VIEWS_WORK)/netlist.inputs
 	@echo "views: writing the netlists of $(VIEWS_DB)"
 	$(call run_views,netlist,VIEWS_STEP=netlist,$(VIEWS_WORK)/l1d.v $(VIEWS_WORK)/l1d_sim.v)
+
+# List the spare cells
+$(VIEWS_WORK)/spares.csv: $(VIEWS_WORK)/spares.inputs
+	@echo "views: listing the spare cells of $(VIEWS_DB)"
+	$(call run_views,spares,VIEWS_STEP=spares,$@)
 
 # Strip drivers and loads from the functional constraints for the timing models
 # write_timing_model counts the clock port's driving cell into every arc (25 ps). It also keeps
@@ -115,8 +122,12 @@ $(VIEWS)/l1d_%.spef: $(VIEWS_WORK)/l1d.spef $(VIEWS_WORK)/header.txt
 $(VIEWS)/%.sdc: constraints/%.sdc $(VIEWS_WORK)/header.txt
 	$(call with_header,#,)
 
-# Copy the layout
-# GDS has no comment, so its copy stays byte for byte the final one.
+# Copy the spare list and the layout
+# CSV and GDS have no comment, so neither names its commit and run, and each copy stays byte for byte
+# as written.
+$(VIEWS)/spares.csv: $(VIEWS_WORK)/spares.csv
+	cp $< $@
+
 $(VIEWS)/l1d.gds: $(VIEWS_WORK)/gds.inputs
 	cp $(VIEWS_FINAL)/l1d.gds $@
 

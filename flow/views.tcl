@@ -103,6 +103,35 @@ if {$step eq "lef"} {
   write_verilog -remove_cells $physical $work_dir/l1d_sim.v
   check_written $work_dir/l1d_sim.v
 
+} elseif {$step eq "spares"} {
+  # Find the spare cells and their ties
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares [list [$inst getName] $inst]
+    }
+  }
+  puts "views: [llength $spares] spare cells"
+  if {[llength $spares] == 0} {
+    error "views: the database holds no spare cell"
+  }
+
+  # Write each with its center in um and, for a flop, the clock net at its pin
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set output [open $work_dir/spares.csv w]
+  puts $output "instance,master,x_um,y_um,clock_net"
+  foreach pair [lsort -index 0 $spares] {
+    lassign $pair name inst
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set clock_pin [$inst findITerm CLK]
+    set clock_net [expr {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" ? "" : [[$clock_pin getNet] getName]}]
+    puts $output [format "%s,%s,%.3f,%.3f,%s" $name [[$inst getMaster] getName] $x $y $clock_net]
+  }
+  close $output
+  check_written $work_dir/spares.csv
+
 } else {
   error "views: unknown step $step"
 }

@@ -98,6 +98,28 @@ if {$view eq "routed"} {
   error "PICTURE_VIEW must be routed, overview or eco, not $view"
 }
 
+# Highlight the spare cells (group 2, cyan)
+# From release 2.0 every layout holds them, so the overview marks them unless PICTURE_SPARES=0. The
+# other views mark them only with PICTURE_SPARES=1: in the routed view the wires hide them, and the
+# eco view keeps its added cells alone in color.
+set mark_spares [expr {$view eq "overview"}]
+if {[info exists ::env(PICTURE_SPARES)]} {
+  set mark_spares $::env(PICTURE_SPARES)
+}
+if {$mark_spares} {
+  set spares 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 2
+      incr spares
+    }
+  }
+  puts "$view: $spares spare cells highlighted"
+  if {$spares == 0} {
+    error "no spare cell found, so the picture would mark none (PICTURE_SPARES=0 leaves them out)"
+  }
+}
+
 # Save the whole die
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
 puts "wrote $::env(PICTURE_FILE)"

@@ -112,8 +112,8 @@ platform is read from `$FLOW_HOME/platforms/asap7` at build time.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: kit, `signoff run signoff/l1d.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, the ECO 1 patches applied to a copy with the same checks on it (`signoff/l1d_eco1.toml`), the flow through placement, `signoff run --early` on the placed database and the floorplan check |
-| `make signoff [SIGNOFF_FLAGS=--release]` | Rebuilds release 1.1 and ECO 1 from a clean checkout to GDS, runs `signoff run` on `signoff/l1d.toml` and `signoff/l1d_eco1.toml` (every check, both modes, all corners) and every own check on both layouts, and fails if any failed (several hours) |
+| `bash .ci/run` | The test command: kit, `signoff run signoff/l1d.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make signoff [SIGNOFF_FLAGS=--release]` | Rebuilds the block from a clean checkout to GDS, then runs `signoff run` on `signoff/l1d.toml` (every check, both modes, all corners) and every own check side by side, and fails if any failed (about two and a half hours) |
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
 | `make fourstate` | Icarus run in which no control output may be unknown after reset |
 | `make model` | Both Murphi models and their rule variants (about 12 minutes, outside CI) |
@@ -124,9 +124,8 @@ platform is read from `$FLOW_HOME/platforms/asap7` at build time.
 | `make check-views`, `make check-views-bad` | The own check of the views against the layout and the block's own timing, and its bad-input twin |
 | `make clock-report` | Clock insertion and skew over all sinks and over the port registers, at each corner, on the views' parasitics |
 | `make overview-picture` | The overview picture of macros, cells and clock tree (ImageMagick's `magick` makes the small copy) |
-| `make scan-shift`, `make slvt-share`, `make check-layers`, `make check-floorplan` | The own checks on the final layout; each has a `-bad` twin that must fail |
-| `make eco1` | ECO 1 on release 1.1's routed database into `build/eco1/`: the patches applied to a copy of the sources, the patched RTL synthesized, the changed registers' cones copied into the layout with no released cell moved, routed, repaired and streamed to GDS |
-| `make eco1-bench`, `make own-checks-eco1`, `make eco1-views [RUN=name]`, `make eco1-check-views`, `make eco1-clock-report`, `make eco1-picture` | The bench on the patched copy, the own checks on the ECO's layout, release 1.2's views into `build/eco1/views/` and their check, its clock report, and its picture with the added cells marked |
+| `make scan-shift`, `make slvt-share`, `make check-layers`, `make check-floorplan`, `make check-spares` | The own checks on the final layout; each has a `-bad` twin that must fail |
+| `make pins-def PINS_FROM_DB=... RUN=...` | Writes `signoff/release_1_2_pins.def`, the pins, outline and macros of release 1.2 that the sign-off's `[frozen]` table compares against, from release 1.2's final database |
 
 `build/` holds every result and is never committed. Documents are in `doc/`: the
 [specification](doc/specification.rst), the [interface](doc/interface.rst), the
@@ -146,3 +145,8 @@ the [closure history](runs/closure_history.rst) ties those records together.
   every own check passed on both layouts, and the release carries the ECO's views of that run
   (`make eco1-views`), headed `commit 3267247, run release-1.2`
   ([record of release 1.2](runs/release_1_2.rst)). It is the hand-off.
+
+Release 1.2 stays buildable from its own commit: `git checkout 3267247` in a clean clone, then
+`make signoff` rebuilds release 1.1 and ECO 1 to GDS and signs both off (`make eco1-views` then
+writes release 1.2's views into `build/eco1/views/`). Main no longer holds ECO 1's patches, flow
+or configuration, since its RTL carries the change.
