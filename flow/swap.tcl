@@ -76,11 +76,6 @@ puts "swap: [dict size $swapped] cells swapped, $restored taken back for hold at
 # Report and write the stage
 report_setup 12_swap
 report_hold 12_swap
-foreach corner {slow fast} {
-  set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner] 0] slack]
-  set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner] 0] slack]
-  puts [format "12_swap %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
-}
 if {[setup_violators] > 0} {
   puts "swap: [setup_violators] endpoints still under $setup_margin ps at SS"
 }
