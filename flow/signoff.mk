@@ -35,12 +35,15 @@ own-checks:
 	echo "own checks: all passed"
 
 # Rebuild the layout to GDS, then run the command and the own checks side by side
-# Both only read the final layout. The command's output is kept in a log and printed when the
-# own checks are done, and the target fails if either failed.
-signoff: $(FINAL)/l1d.gds
+# Both only read the final layout. The command runs outside make, since two makes in one build
+# folder race on the stage input lists (in trial t20a a second make rewrote build/back/inputs.md5
+# and rebuilt the floorplan under the running checks). Its output is kept in a log and printed
+# when the own checks are done, and the target fails if either failed.
+signoff: $(FINAL)/l1d.odb $(FINAL)/l1d.gds $(SYNTH)/l1d.v
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-command > $(BUILD)/signoff/command.log 2>&1 & command=$$!; \
+	signoff run signoff/l1d.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/signoff/command.log 2>&1 & command=$$!; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	wait $$command || status=1; \
 	cat $(BUILD)/signoff/command.log; \
