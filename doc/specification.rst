@@ -629,6 +629,20 @@ Port registers             375 ps  400 ps  419 ps  25 ps
 These figures are from run tree-dev on the placed database of run rtl-freeze. The routed figures
 at each corner come from ``scripts/clock_report.tcl`` and are recorded in the run records.
 
+A top that integrated release 1.2 balanced its registers to that release's mean clock arrival at
+the port registers. From release 2.0 on, the mean arrival at the port registers of each clock must
+stay within 5 ps of release 1.2's at SS, TT and FF, as the sign-off measures it (with the
+``BUFx2`` that the constraints put on each clock pin). Where a release cannot, its integration
+notes tell the top to rebalance and give the new figures.
+
+=======  ==============  =============
+Corner   ``core_clk``    ``apb_clk``
+=======  ==============  =============
+SS       375.1 ps        76.8 ps
+TT       289.3 ps        55.4 ps
+FF       240.1 ps        43.2 ps
+=======  ==============  =============
+
 Spare cells
 -----------
 
@@ -681,12 +695,16 @@ shift links get the flow's hold repair, and a used spare flop keeps its links an
 tree builder. The logic spares, the ties and the tie nets are dont_touch, so repair neither uses nor
 removes them, and an ECO clears it on the spares that it uses.
 
-An ECO writes the list of the spares it uses (empty in release 2.0). The spares check
-(``make check-spares``) counts the spares by type and cluster, checks that every standard cell lies
-within 30 um of a cluster's center, and that every spare flop sits on a chain and is clocked from
-its clock port through nothing but buffers and pairs of inverters. For every spare that is not on
-the list it checks that every input is tied to a tie cell of its own cluster and that no output is
-loaded (a flop's output only by its chain link). It also checks that every listed spare is changed.
+An ECO writes the list of the spares it uses (``flow/spares_used.txt``, empty in release 2.0). The
+spares check (``make check-spares``) counts the spares by type and cluster and checks that every cell
+other than a macro, taps and fill included, lies within 30 um of a cluster's center. Every spare flop
+must sit on a chain, with ``SE`` on ``scan_en``, and be clocked from its clock port through nothing
+but buffers and pairs of inverters. For every spare that is not on the list, the check requires
+each logic input and each flop's ``D`` to be tied to a tie cell of its own cluster (15 loads at
+most a tie, 16 allowed), no output loaded but a flop's chain link, and dont_touch on the logic
+spares, ties and tie nets. It also checks that every listed spare is changed and, for a logic
+spare, free of dont_touch.
+
 ``spares.csv`` among the hand-off views gives each spare's instance, cell, place and clock net.
 
 Floorplan
@@ -941,9 +959,9 @@ of the enable. Layout then adds cells, counted on the timing-stage database of r
 
 The RTL changed once more after freeze, for release 2.0: it takes in ECO 1's ``CLEAR_COUNTERS``
 (``COMMAND`` bit 2), because release 1.2 released that change as an ECO on release 1.1's layout
-(review row R54) and the new base must carry it. Synthesized in run t20a, this RTL gives 42,169
-cells with 10,943 flops. The drop of about 2,800 cells against commit 2cc70ae was not examined
-beyond ABC's mapping, and the ECO's own synthesis of the same change gave 42,159.
+(review row R54) and the new base must carry it. In trial t20a the sign-off counts 42,159 cells
+in its netlist, with 10,943 flops, as it did for ECO 1's patched copy. The drop of about 2,800
+cells against commit 2cc70ae was not examined beyond ABC's mapping.
 
 ===============================================  =======
 Cells after the timing stage, run closure-int    Count
