@@ -7,6 +7,19 @@ foreach corner {slow fast} {
 }
 read_constraints
 
+# Make the trunk's second repeater SLVT
+# A top that integrated release 1.2 is balanced to its mean clock arrival at the port registers,
+# which must stay within 5 ps. In trial t20a, with the spares and a new placement, the sign-off
+# read the core_clk mean 6.3, 5.6 and 5.3 ps later than release 1.2's at SS, TT and FF. This swap
+# takes 8.3, 5.4 and 3.0 ps off every core_clk sink on t20a's parasitics, and the trunk feeds
+# them all, so paths inside the clock keep their slack. A swap keeps the cell's wires.
+set trunk_repeater clock_trunk_1
+if {[[ord::get_db_block] findInst $trunk_repeater] eq "NULL"} {
+  error "swap: no $trunk_repeater on the core_clk trunk"
+}
+replace_cell $trunk_repeater BUFx16f_ASAP7_75t_SL
+puts "swap: $trunk_repeater made BUFx16f_ASAP7_75t_SL"
+
 # Swap the cells of paths under the margin to a faster flavor, RVT to LVT first
 # Each round of the routed ECO stage routes the nets it changes, and those routes can move a path
 # that its repair had left 25 ps over the limit below it again (run t20a: -0.8 ps at one output).
