@@ -521,3 +521,123 @@ test or run that covers it.
      - Sign-off mutants check of runs closure-14, release-1.1 and release-1.2 (19 of 20 control
        mutants). On the patched copy of ECO 1 the draw differs, and all 20 control mutants were
        caught (trial and run release-1.2).
+   * - R56
+     - Release 2.0 builds the clock trees again on a new placement that holds spare sinks, and
+       nothing bounds its port-register arrival. A mean 10 ps later at FF than release 1.2's
+       240.1 ps leaves the top, balanced to release 1.2, 10 ps short on inputs whose hold margin is
+       +8.7 ps (south) and +8.8 ps (east), while the block's own sign-off still passes.
+     - serious
+     - The mean arrival at the port registers of both clocks stays within 5 ps of release 1.2's at
+       SS, TT and FF. Where it cannot, the integration notes tell the top to rebalance and give the
+       new figures, and the promise is limited to the physical interface.
+     - Run release-2.0: the sign-off's mean arrival at the port registers against release 1.2's
+       at SS, TT and FF, in its release record. Trial t20a read ``core_clk`` 6.3, 5.6 and 5.3 ps
+       late, so the flow's last stage makes the trunk's second repeater SLVT (commit 82355e0).
+   * - R57
+     - The spare mix had no hold delay cell. A fix in which a spare flop samples a flop 15 um away
+       on another leaf (arrivals spread 225 to 282 ps at FF) misses hold at FF, and a metal-only
+       change cannot add the delay cells (17 to 41 ps each) that the flow uses.
+     - serious
+     - Every cluster holds two hold delay cells, ``HB1xp67`` and ``HB4xp67``, and an ECO prefers a
+       spare flop on the same leaf as its source.
+     - The spares check counts both in each of the 37 clusters (runs t20a and release-2.0). Hold at FF of a
+       used spare is left to ECO 2's sign-off.
+   * - R58
+     - Spares kept off the chains fail the floorplan check's scan coverage (every scan flop in a
+       chain), and a used spare flop would need two new shift links that only spare cells could
+       repair for hold.
+     - serious
+     - Spares go in after global placement and before scan stitching, and the spare flops are
+       stitched like every other flop, so their links get the flow's shift hold repair. A used
+       spare flop changes only its ``D`` and its output's loads.
+     - Run release-2.0: the floorplan check (every scan flop on a chain) and the scan shift
+       simulation through all 16 chains, the 74 spare flops among them. ECO 2's layout is not
+       built yet.
+   * - R59
+     - A spares check that demands every spare input tied and every output unloaded fails on
+       every correct metal-only ECO, so release 2.1 could never come from a passing run.
+     - serious
+     - An ECO writes the list of the spares it uses. The check holds the unlisted ones to the
+       rules and confirms that every listed one changed.
+     - The spares check on release 2.0's layout with the empty list, and its bad twin
+       (``make check-spares-bad``: a spare inverter wired to a spare ``NAND2x1`` and left off the
+       list fails as "unused spares"), both in run release-2.0's own checks.
+   * - R60
+     - A spare flop cannot hang on a leaf before the tree exists, an ECO's reconnection of a
+       dont_touch spare may be refused, a bound on rerouted nets "from the patch's size" means
+       nothing when no cell is added, a 25 by 30 um grid gives 27.5 um to the farthest cell, not
+       20, and the rule that every cell serves the function needs the spares' reason.
+     - minor
+     - Spare flops hang on the clock root before the tree, an ECO clears dont_touch on the spares
+       it uses (the check's bad twin had to, since OpenROAD refuses to connect a pin on a
+       dont_touch net), the bound is derived from the spares used and the nets changed, the
+       distance rule is 30 um Manhattan, and the specification gives the spares' reason.
+     - The spares check in run release-2.0 (each spare flop clocked from its port through
+       buffers, the 30 um rule). The bound on rerouted nets waits for ECO 2's goals.
+   * - R61
+     - The specification gave neither the 5 ps rule of R56 nor release 1.2's mean arrivals, and
+       the sign-off bounds only the spread around the block's own mean (58.8 ps at SS). A release
+       2.0 15 ps later at FF with every port register within 40 ps of its own mean passes sign-off.
+     - serious
+     - The specification's clock figures give release 1.2's means at SS, TT and FF for both clocks
+       and the 5 ps rule, and each release record compares its sign-off means with them.
+     - The specification's clock figures; the release record of run release-2.0.
+   * - R62
+     - The middle row of each channel's clusters lies on the H-tree's spine (y = 47.1 um). Two
+       cluster centers fall within 1 um of a tree node (60.6 um against a tap at 59.9 um, 311.4 um
+       against a node at 311.6 um), so legalizing the spares first could push tree buffers off
+       their places.
+     - minor
+     - None in the flow. The tree buffers are placed after the spares and legalized with them.
+     - Trial t20a against run release-1.2 at the tree stage: the 31 H-tree nodes moved by at most
+       0.65 um, and the mean ``core_clk`` arrival at the port registers (placement parasitics,
+       SS) moved by 1.3 ps.
+   * - R63
+     - "Every input tied" fails on all 74 spare flops, whose clock, scan-enable and scan-in pins
+       are connected by design.
+     - minor
+     - The specification and the check give the rule pin by pin: a spare flop's ``D`` is tied, its
+       clock comes from its clock port through buffers and inverter pairs, ``SE`` is on
+       ``scan_en``, and its output feeds only its chain link.
+     - The spares check on release 2.0's layout (74 of 74 flops pass).
+   * - R64
+     - "Every standard cell within 30 um of a cluster" would fail on taps and fill in the bands of
+       rows above and below a macro column, about 41.6 um from the nearest cluster.
+     - minor
+     - None needed: the floorplan cuts every row over the data macro columns, bands included, so
+       no cell stands there. The check counts every cell but the macros, taps and fill included.
+     - The spares check in run release-2.0, over every cell but the macros.
+   * - R65
+     - Counts in the specification were stale for release 2.0: 731 flops per core chain, not
+       "fewer than 730"; chain parity given only for release 1.2; 52 ``apb_clk`` sinks; no row for
+       the spares among the cells that layout adds; 1.1% of the placed cells, not 1.2%.
+     - minor
+     - The specification states release 2.0's flop and chain counts and parity, adds the spares to
+       the cells that layout adds, and gives their share from the run.
+     - Read against trial t20a's stitching log and final database.
+   * - R66
+     - Two errors in the derivation of the cluster grid: a 25 by 30 um pitch over a channel of
+       about 40 by 94 um gives 2 by 4 clusters, not 4 by 4, and the farthest row point of a 2 by 3
+       grid lies 25.6 um from its center, not 26.
+     - minor
+     - The specification gives the channels' measured size, 2 by 4 (49 clusters in all) for the
+       plain pitch, and the farthest point per grid.
+     - Trial t20a's placement log, where the spare script prints each channel's size and
+       grid.
+   * - R67
+     - Nothing keeps the spares in place after insertion. The tree, hold repair (about 7,800 delay
+       cells) and the routed ECO rounds legalize around them, so a cluster could spread past the
+       30 um rule late in the flow.
+     - minor
+     - None in the flow: the spares check measures the distance on the final layout, where it
+       counts.
+     - The spares check on the final layout of run release-2.0.
+   * - R68
+     - ECO 2's recipe, read against release 2.0's plan: a spare flop "on the same leaf as the
+       register it samples" adds a cycle before the status snapshot, no spare flop shares a leaf
+       with a gated register, and the new net is at least 154 um long across three macro columns,
+       not about 100 um.
+     - minor
+     - Left to ECO 2, whose specification must give the bit's exact cycle. Release 2.0 is not
+       changed by it.
+     - Not covered yet: ECO 2's review and sign-off.

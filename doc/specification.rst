@@ -653,8 +653,8 @@ ECO adds, removes, moves and resizes no cell. The spares serve fixes of a few ga
 registers, such as a status bit or a corrected condition. A change of ECO 1's size (276 gates)
 needs a new base.
 
-The spares stand in 37 clusters of 17 spare cells and 2 tie cells, 703 cells in all (about 1.2% of
-the placed cells). The flow
+The spares stand in 37 clusters of 17 spare cells and 2 tie cells, 703 cells in all, 1.3% of the
+55,076 cells other than taps and fill in trial t20a's final layout. The flow
 places the clusters on a grid in each channel of rows between the macro columns, as few per
 channel as keep every row within 26 um (Manhattan) of a cluster's center, which leaves 4 um of the
 30 um rule for the spread of a legalized cluster. The grid is 2 by 3 clusters in each of the five
@@ -663,24 +663,24 @@ point), 1 by 3 in the west end (12 um wide) and 1 by 4 in the east end (23.5 um 
 by 30 um would have given 2 by 4 clusters a channel, 49 in all, because the macro columns cut the
 core into channels narrower than two pitches.
 
-===================  =====  ===============================================================
-Cell                 Count  Use
-===================  =====  ===============================================================
-``SDFHx1`` (LVT)     2      A register, on ``core_clk`` (``apb_clk`` in the cluster nearest
-                            the APB registers) and on a scan chain
-``HB1xp67`` (RVT)    1      Short hold delay, 17 ps at FF
-``HB4xp67`` (RVT)    1      Long hold delay, 41 ps at FF
-``INVx1``, ``INVx2`` 2      Inverters
-``BUFx2``, ``BUFx4`` 2      Buffers; the x4 drives a long wire
-``NAND2x1``          2
-``NOR2x1``           2
-``AND2x2``           1
-``OR2x2``            1
-``AOI22x1``          1
-``OAI22x1``          1
-``XOR2x1``           1
-``TIELOx1``          2      Ties for the cluster's 30 spare inputs, 15 each
-===================  =====  ===============================================================
+======================  =====  ================================================================
+Cell                    Count  Use
+======================  =====  ================================================================
+``SDFHx1`` (LVT)        2      A register, on ``core_clk`` (``apb_clk`` in the cluster nearest
+                               the APB registers) and on a scan chain
+``HB1xp67`` (RVT)       1      Short hold delay, 17 ps at FF
+``HB4xp67`` (RVT)       1      Long hold delay, 41 ps at FF
+``INVx1``, ``INVx2``    2      Inverters
+``BUFx2``, ``BUFx4``    2      Buffers, the x4 for a long wire
+``NAND2x1``             2
+``NOR2x1``              2
+``AND2x2``              1
+``OR2x2``               1
+``AOI22x1``             1
+``OAI22x1``             1
+``XOR2x1``              1
+``TIELOx1``             2      Ties for the cluster's 30 spare inputs, 15 each
+======================  =====  ================================================================
 
 The logic spares are LVT cells, and the delay cells are the RVT ones that the flow's hold repair
 uses, because a metal-only change cannot add the delay that a new path between distant leaves of
