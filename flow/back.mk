@@ -169,17 +169,19 @@ check-floorplan-bad: $(BACK)/6_placed.odb $(BACK)/chains.txt scripts/check_floor
 	@echo "check_floorplan failed on the turned macro, as it must"
 
 # Hold the spare cells to their rules, with the spares that metal-only ECOs use listed
+# CI gives it the placed database, where the spare flops still hang on the clock ports.
+SPARES_DB ?= $(FINAL)/l1d.odb
 SPARES_USED ?= flow/spares_used.txt
 
-check-spares: $(FINAL)/l1d.odb $(BACK)/chains.txt scripts/check_spares.tcl $(SPARES_USED)
+check-spares: $(SPARES_DB) $(BACK)/chains.txt scripts/check_spares.tcl $(SPARES_USED)
 	@mkdir -p $(BACK)/logs
-	set -o pipefail; CHECK_DB=$(FINAL)/l1d.odb SPARES_CHAINS=$(BACK)/chains.txt SPARES_USED=$(SPARES_USED) \
+	set -o pipefail; CHECK_DB=$(SPARES_DB) SPARES_CHAINS=$(BACK)/chains.txt SPARES_USED=$(SPARES_USED) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl 2>&1 | tee $(BACK)/logs/check_spares.log
 
 # Show that the check fails on a spare wired in without being listed
-check-spares-bad: $(FINAL)/l1d.odb $(BACK)/chains.txt scripts/check_spares.tcl tests/cases/used_spare.tcl $(SPARES_USED)
+check-spares-bad: $(SPARES_DB) $(BACK)/chains.txt scripts/check_spares.tcl tests/cases/used_spare.tcl $(SPARES_USED)
 	@mkdir -p $(BACK)/logs $(BACK)/bad
-	SOURCE_DB=$(FINAL)/l1d.odb CHECK_DB=$(BACK)/bad/used_spare.odb $(OPENROAD) -no_init -no_splash -exit \
+	SOURCE_DB=$(SPARES_DB) CHECK_DB=$(BACK)/bad/used_spare.odb $(OPENROAD) -no_init -no_splash -exit \
 	  tests/cases/used_spare.tcl
 	set -o pipefail; CHECK_DB=$(BACK)/bad/used_spare.odb SPARES_CHAINS=$(BACK)/chains.txt SPARES_USED=$(SPARES_USED) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl 2>&1 | tee $(BACK)/logs/check_spares_bad.log; \

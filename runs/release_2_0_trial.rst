@@ -81,7 +81,18 @@ The ``12_swap`` stage therefore also makes the trunk's second repeater (``clock_
 4.5, 2.4 and 1.2 ps off, which leaves FF 4.1 ps late, and both repeaters 12.7, 7.8 and 4.2 ps,
 which leaves SS 6.4 ps early. The trunk feeds every ``core_clk`` sink, so no path inside the clock
 changes. With the swap, ``signoff run --only clocks,slack,electrical`` on t20a's rebuilt final
-layout read the means given below.
+layout (commit 82355e0) passed all three checks with these means, in ps:
+
+=======  ==================  ==================  ==================
+Corner   ``core_clk``        ``apb_clk``         Release 1.2
+=======  ==================  ==================  ==================
+SS       373.6 (-1.5)        73.5 (-3.3)         375.1, 76.8
+TT       289.8 (+0.5)        53.1 (-2.3)         289.3, 55.4
+FF       242.6 (+2.5)        41.5 (-1.7)         240.1, 43.2
+=======  ==================  ==================  ==================
+
+Setup stayed at +20.8 ps (``l2_req_data[237]``) and hold at +16.1, +13.7 and +10.0 ps at SS, TT
+and FF.
 
 A fault of the release flow was found on the way. During the first ``make signoff`` on t20a,
 three makes ran in its build folder at once: the sign-off command's and the own checks' under

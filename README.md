@@ -112,7 +112,7 @@ platform is read from `$FLOW_HOME/platforms/asap7` at build time.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: kit, `signoff run signoff/l1d.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `bash .ci/run` | The test command: kit, `signoff run signoff/l1d.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the spares check on the placed database, each check with its bad twin |
 | `make signoff [SIGNOFF_FLAGS=--release]` | Rebuilds the block from a clean checkout to GDS, then runs `signoff run` on `signoff/l1d.toml` (every check, both modes, all corners) and every own check side by side, and fails if any failed (about two and a half hours) |
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
 | `make fourstate` | Icarus run in which no control output may be unknown after reset |
