@@ -265,7 +265,9 @@ test or run that covers it.
        8467b6e that round uses the sized delay cells at a 10 ps margin, and from commit 152b82f
        the global route draws its critical nets, the clock nets among them, to the upper layers:
        run closure-13 ends with 5,042 delay cells and 124 hold buffers (5,166), and the signed-off run
-       closure-14 with 5,042 and 127 (5,169). Met.
+       closure-14 with 5,042 and 127 (5,169). Met. Release 2.0 (trial t20a and run release-2.0)
+       ends with 5,494 delay cells and 167 hold buffers (5,661), within the range, besides the 74
+       delay cells of the spare clusters.
    * - R29
      - A period of exactly 1000/0.85 ps (1176.47 ps) fails the specified 1.1764 ns.
      - minor
@@ -507,7 +509,9 @@ test or run that covers it.
        parity log of a ``0x6`` write, a ``0x7`` write with all three effects checked, and a ``0x4``
        write refused during a core reset. The case fails on release 1.1's RTL, where bit 2 is
        ignored. Run release-1.2: test=apb passed in the ECO's sign-off, in the bench and at gate
-       level on the ECO's final netlist.
+       level on the ECO's final netlist. From release 2.0 the change and its case are in the RTL
+       and the bench themselves (``make bench``), and test=apb passed in run release-2.0's
+       sign-off, at RTL and at gate level.
    * - R55
      - The sign-off's mutants check leaves one control mutant alive: ``u_tag_pipe.load_hits[31]``
        stuck at 0. No bench run counts 2\ :sup:`31` loads, so bit 31 never rises.

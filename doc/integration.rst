@@ -8,12 +8,13 @@ load-store unit (LSU) on its south edge and the vector register file (VRF) on it
 L2 link enters on the east short edge, and APB, clocks, resets and scan on the west short edge.
 Every port and register is described in *Interface of the L1 data cache*.
 
-This page describes release 1.2, which is commit 3267247: release 1.1 with ECO 1, which adds
-``COMMAND`` bit 2 (``CLEAR_COUNTERS``). Run release-1.2 built both and signed both off (SIGNOFF
-PASS under ``--release`` for release 1.1 and for the ECO), and every figure on this page comes
-from that run's ECO layout. The ECO moved no cell, pin or clock-tree buffer of release 1.1, so
-the outline, pins and power grid are release 1.1's, and so are the clock trees, which gained the
-three new flops as sinks.
+This page describes release 2.0, which is commit 82355e0: a new all-layer base whose RTL holds
+``COMMAND`` bit 2 (``CLEAR_COUNTERS``, released in 1.2 as ECO 1) and whose layout carries spare
+cells for metal-only fixes. Run release-2.0 built it and signed it off (SIGNOFF PASS under
+``--release``), and every figure on this page comes from that run. Its outline, pins, pin order
+and power grid equal release 1.2's, and the mean clock arrival at its port registers lies within
+5 ps of release 1.2's at every corner, so a top that integrated release 1.2 takes release 2.0's
+views without moving a wire or rebalancing its registers.
 
 Outline and neighbors
 ---------------------
@@ -76,39 +77,41 @@ Clocks
 
 ``core_clk`` runs at 850 MHz (1176.4 ps in the constraints) and ``apb_clk`` at 100 MHz,
 asynchronous to it. In scan shift both run at 100 MHz. The LSU, VRF and L2 ports are all in
-``core_clk``. The block's trees start at its clock pins. The clock report of run release-1.2
-(``make eco1-clock-report``) gives their latency from the clock pin to every clock sink
-(registers and macro clock pins), over 10,903 sinks of ``core_clk`` and 50 of ``apb_clk``. It
-times the views' parasitics with no driver on the clock pin.
+``core_clk``. The block's trees start at its clock pins. The clock report of run release-2.0
+(``make clock-report``) gives their latency from the clock pin to every clock sink (registers and
+macro clock pins), over 10,975 sinks of ``core_clk`` and 52 of ``apb_clk``. It times the
+views' parasitics with no driver on the clock pin.
 
 =======  ======  ======  =====  ======  ======  =====
 Clock    ``core_clk`` (ps)      ``apb_clk`` (ps)
 -------  ---------------------  ---------------------
 Corner   Least   Mean    Most   Least   Mean    Most
 =======  ======  ======  =====  ======  ======  =====
-Slow     345.9   403.6   440.7  79.8    82.5    86.4
-Typical  269.5   310.5   340.0  57.2    59.4    62.5
-Fast     225.1   257.2   281.6  44.3    46.3    48.9
+Slow     349.0   401.9   438.0  77.4    79.2    80.6
+Typical  273.4   311.1   334.8  55.5    57.1    58.3
+Fast     230.4   259.7   278.9  43.1    44.6    45.8
 =======  ======  ======  =====  ======  ======  =====
 
 The port budgets below count from the mean clock arrival at the block's port registers. The
-sign-off of run release-1.2 measured that mean with the BUFx2 that the constraints put on the clock
+sign-off of run release-2.0 measured that mean with the BUFx2 that the constraints put on the clock
 pin. The clock report gives it for ``core_clk`` alone, without that buffer. The budgets refer to
-the sign-off figures.
+the sign-off figures, which lie within 5 ps of release 1.2's, given in parentheses.
 
-========  ================  ================  ==================
-Corner    ``core_clk``,     ``apb_clk``,      ``core_clk``,
-          sign-off (ps)     sign-off (ps)     clock report (ps)
-========  ================  ================  ==================
-Slow      375.1             76.8              403.0
-Typical   289.3             55.4              309.6
-Fast      240.1             43.2              256.2
-========  ================  ================  ==================
+========  ==================  ==================  ==================
+Corner    ``core_clk``,       ``apb_clk``,        ``core_clk``,
+          sign-off (ps)       sign-off (ps)       clock report (ps)
+========  ==================  ==================  ==================
+Slow      373.6 (375.1)       73.5 (76.8)         401.6 (403.0)
+Typical   289.8 (289.3)       53.1 (55.4)         310.5 (309.6)
+Fast      242.6 (240.1)       41.5 (43.2)         259.1 (256.2)
+========  ==================  ==================  ==================
 
 Balance the LSU, VRF and L2 registers that face the block to the sign-off's mean arrival, so that
-the budgets mean at the top what they meant in the block. At the slow corner every port register
-of ``core_clk`` lies within 39.2 ps of that mean, against the sign-off's limit of 58.8 ps. The
-farthest is a flop of the core reset synchronizer, which the clock reaches early.
+the budgets mean at the top what they meant in the block. A top balanced to release 1.2 needs no
+change. At the slow corner every port register of ``core_clk`` lies within 28.0 ps of that mean,
+against the sign-off's limit of 58.8 ps. The release's flow makes the second repeater of the
+``core_clk`` trunk an SLVT cell, which takes 8.3, 5.4 and 3.0 ps off every ``core_clk`` sink at
+SS, TT and FF and holds the mean within the 5 ps.
 
 Port budgets and slack
 ----------------------
@@ -127,26 +130,26 @@ West   ``apb_*``       apb_clk    4.5 ns
 West   ``scan_*``      both       45% of the period
 =====  ==============  =========  ======================
 
-The worst slack that each interface met in the functional mode in the sign-off of run release-1.2
+The worst slack that each interface met in the functional mode in the sign-off of run release-2.0
 follows, in ps, with the corner of each figure in parentheses. An input's figure is the worst
 among the endpoints whose own worst path starts at that interface. The functional constraints
 hold ``scan_en`` at 0, so the scan outputs have no path there. In shift mode they met setup by
-377.8 ps at SS (``scan_en`` to ``scan_out[15]``) and hold by 74.0 ps at FF. Refresh the table
-after a new sign-off run with ``tclsh scripts/interface_slack.tcl build/signoff/l1d_eco1``
-(``build/signoff/l1d`` for release 1.1), which prints it in this form.
+415.0 ps at SS (``scan_en`` to ``scan_out[15]``) and hold by 60.6 ps at FF. Refresh the table
+after a new sign-off run with ``tclsh scripts/interface_slack.tcl build/signoff/l1d``, which
+prints it in this form.
 
 ======  =========  ============  ============  ============================================
 Edge    Direction  Setup         Hold          Worst setup path
 ======  =========  ============  ============  ============================================
-South   input      +31.3 (SS)    +8.7 (FF)     lsu_req_mask[49] to u_request.queue_count[1]$_SDFF_PN0_/D
-South   output     +400.0 (SS)   +84.8 (FF)    lsu_req_ready
-North   input      +42.3 (SS)    +10.2 (FF)    vrf_rsp_ready to u_bank0.u_return_gate.u_icg/ENA
-North   output     +372.3 (SS)   +39.8 (FF)    vrf_rsp_valid
-East    input      +31.7 (SS)    +8.8 (FF)     l2_fill_data[148] to u_l2_link.g_fill_entry[3].data_q[148]$_DFF_P_/D
-East    output     +25.4 (SS)    +48.3 (FF)    l2_req_data[173]
-West    input      +4940.4 (SS)  +19.2 (FF)    apb_pwrite to u_apb_regs.prdata_q[27]$_SDFFE_PN0P_/D
-West    output     +5284.7 (SS)  +55.7 (FF)    apb_pready
-Scan    input      +219.6 (SS)   +10.4 (FF)    scan_in[9] to u_l2_link.g_fill_entry[0].data_q[267]$_DFF_P_/SI
+South   input      +29.7 (SS)    +10.1 (FF)    lsu_req_op[1] to u_bank2.u_store_slice.g_entry[0].u_gate.u_icg_21/ENA
+South   output     +411.2 (SS)   +52.2 (FF)    lsu_req_ready
+North   input      +29.8 (SS)    +34.7 (FF)    vrf_rsp_ready to u_bank3.u_skid_gate.u_icg_8/ENA
+North   output     +363.1 (SS)   +45.0 (FF)    vrf_rsp_id[7]
+East    input      +47.6 (SS)    +10.4 (FF)    l2_fill_data[253] to u_l2_link.g_fill_entry[2].data_q[253]$_DFF_P_/D
+East    output     +20.8 (SS)    +49.0 (FF)    l2_req_data[237]
+West    input      +4953.4 (SS)  +15.0 (FF)    apb_pwrite to u_apb_regs.prdata_q[27]$_SDFFE_PN0P_/D
+West    output     +5256.1 (SS)  +56.8 (FF)    apb_prdata[29]
+Scan    input      +200.7 (SS)   +12.6 (FF)    scan_in[9] to u_l2_link.g_fill_entry[0].data_q[314]$_DFF_P_/SI
 Scan    output     no path       no path       
 ======  =========  ============  ============  ============================================
 
@@ -197,19 +200,15 @@ Scan
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Every scan flop
 inverts, since the kit's scan flop has only an inverted output, so a chain with an odd number of
-flops inverts from ``scan_in`` to ``scan_out`` and one with an even number does not. Release 1.1
-stitched the chains, and the ECO put its two new ``core_clk`` flops on chain 3 and its new
-``apb_clk`` flop on chain 15. Chain 15 therefore no longer inverts in release 1.2 (it did in
-release 1.1, with 49 flops), and every other chain inverts. The lengths in run release-1.2
-(``make eco1-scan-shift``):
+flops inverts from ``scan_in`` to ``scan_out`` and one with an even number does not. In release
+2.0 chains 0 to 14 invert and chain 15 does not, as in release 1.2. The chains hold the 74 spare
+flops too (see `Spare cells`_). The lengths in run release-2.0 (``make scan-shift``):
 
 =========================  ========  =====
 Chains                     Clock     Flops
 =========================  ========  =====
-0 to 2, 4 to 13            core_clk  727 each
-3                          core_clk  729
-14                         core_clk  713
-15                         apb_clk   50
+0 to 14                    core_clk  731 each
+15                         apb_clk   52
 =========================  ========  =====
 
 Each ``scan_out`` is gated with ``scan_en`` at stitching and driven through a buffer, so every
@@ -218,6 +217,46 @@ change it only while the clocks are stopped or run at the shift rate. During shi
 output of the block can toggle, so the LSU, the VRF and the L2 must be held in test mode, ignoring
 this block, for as long as ``scan_en`` is 1. Apply a core reset after shift and before any
 functional traffic.
+
+Spare cells
+-----------
+
+Release 2.0 carries 703 spare cells for fixes that change only the metal masks. They stand in 37
+clusters spread over the standard-cell rows: 2 by 3 clusters in each of the five logic channels
+between the macro columns, 3 in the west end and 4 in the east end. Every standard cell lies within
+30 um (Manhattan) of a cluster's center. ``spares.csv`` among the views gives each spare's
+instance, cell, center and clock net, and the layout picture marks them.
+
+=================  ========  =====  ==================================================
+Cell               Vt        Count  Connection in release 2.0
+=================  ========  =====  ==================================================
+``SDFHx1``         LVT       74     ``D`` tied low, on a scan chain; 72 on ``core_clk``
+                                    and the 2 of cluster ``c01`` on ``apb_clk``
+``HB1xp67``        RVT       37     Inputs tied low, output open
+``HB4xp67``        RVT       37
+``INVx1``          LVT       37
+``INVx2``          LVT       37
+``BUFx2``          LVT       37
+``BUFx4``          LVT       37
+``NAND2x1``        LVT       74
+``NOR2x1``         LVT       74
+``AND2x2``         LVT       37
+``OR2x2``          LVT       37
+``AOI22x1``        LVT       37
+``OAI22x1``        LVT       37
+``XOR2x1``         LVT       37
+``TIELOx1``        LVT       74     Two a cluster, each holding 15 spare inputs low
+=================  ========  =====  ==================================================
+
+A metal-only fix breaks the tie connections of the spares it uses and joins their pins to the
+nets it needs, takes its buffering from the ``BUFx4`` and ``BUFx2`` spares of the clusters along a
+long net, and its hold delay from the two delay cells of a cluster (17 and 41 ps at FF). A spare
+flop keeps its scan links, so only its ``D`` and its output's loads change, and it is timed as a
+``core_clk`` (or ``apb_clk``) register on an ungated leaf. The spares serve fixes of a few gates
+and one or two registers in a region, such as a status bit or a corrected condition. They do
+not serve a change of ECO 1's size (276 gates). The logic spares and ties are dont_touch in the
+database, so an ECO clears that on the spares it uses and lists them, and the spares check
+confirms that exactly the listed spares changed.
 
 Power
 -----
@@ -235,19 +274,19 @@ VSS    50.88, 99.48, 148.08, 202.08, 250.68, 299.28, 347.88
 
 The block's limit of 3% static IR drop per rail is measured from these points and is the block's
 share, so the chip's own drop to the feed points comes on top. The grid runs a bundle of two M6
-strap pairs along each feed row, across the macro columns too. The sign-off of run release-1.2
-read the following static drop on the workload, for which it gave 46.56 mW at the typical corner.
+strap pairs along each feed row, across the macro columns too. The sign-off of run release-2.0
+read the following static drop on the workload, for which it gave 46.19 mW at the typical corner.
 
 =====  ========  =========  ============================
 Rail   Drop (%)  Drop (mV)  Worst point
 =====  ========  =========  ============================
-VDD    1.96      13.7       ``u_bank2.u_sram_lo.u_sram``
-VSS    2.75      19.3       ``u_bank0.u_sram_lo.u_sram``
+VDD    1.94      13.6       ``u_bank2.u_sram_lo.u_sram``
+VSS    2.79      19.5       ``place8368`` (12.7, 54.5 um)
 =====  ========  =========  ============================
 
 Every figure is an estimate, because the macros are abstract views. The analysis assumes 3.5 mW
 for each of the eight 256x128 data macros and 1.0 mW for each of the two 64x64 tag macros (30 mW
-in all), and the sign-off's power analysis puts 30.09 mW of the total in the macros.
+in all), and the sign-off's power analysis puts 30.07 mW of the total in the macros.
 
 Metal stack
 -----------
@@ -260,14 +299,13 @@ has no via, so your own set-up for the chip needs the same cut.
 Hand-off views
 --------------
 
-``make eco1-views`` builds release 1.2's views from the ECO's routed database in
-``build/eco1/final`` into ``build/eco1/views``, and ``make views`` builds release 1.1's from
-``build/final`` into ``build/views``. Each takes its database as it stands and rebuilds a view
-only when the content of its inputs changed. Each view names on its first line, in its own
-comment syntax, the commit that built it and the run (``make eco1-views RUN=NAME``, by default
-the commit). The commit carries ``-dirty`` when the tree differs from it outside ``runs/``. ``make -j3 views THREADS=1`` writes the three timing
-models side by side. The views of release 1.2 carry the header ``commit 3267247, run
-release-1.2``.
+``make views`` builds the views from the routed database in ``build/final`` into
+``build/views``. It takes the database as it stands and rebuilds a view only when the content of
+its inputs changed. Each view names on its first line, in its own comment syntax, the commit that
+built it and the run (``make views RUN=NAME``, by default the commit). The commit carries
+``-dirty`` when the tree differs from it outside ``runs/``. ``make -j3 views THREADS=1`` writes
+the three timing models side by side. The views of release 2.0 carry the header ``commit 82355e0,
+run release-2.0``.
 
 =====================  ==========================================================================
 View                   Contents
@@ -284,12 +322,15 @@ View                   Contents
                        the kit has one set of extraction rules.
 ``l1d_func.sdc``,      The constraints of both modes as signed off. They source the sign-off
 ``l1d_shift.sdc``      command's port-budget helper (``/opt/signoff/sdc.tcl``).
+``spares.csv``         Every spare cell and tie cell: instance, cell, center x and y (um, from the
+                       die's south-west corner) and the clock net of each spare flop. CSV has no
+                       comment, so it carries no header line.
 =====================  ==========================================================================
 
 The timing models carry neither on-chip variation nor clock uncertainty, since
 ``write_timing_model`` leaves both out. Apply your own to the block's arcs. Each output has one
 clock-to-output arc, the latest, and the setup and hold of an input are single values at zero
-input slew. The view check of run release-1.2 prints how far the block's own timing with 5%
+input slew. The view check of run release-2.0 prints how far the block's own timing with 5%
 variation goes beyond the model, as the largest figure over the ports of the four edges. The
 block needs more setup and more hold at its inputs than the model gives, and its outputs arrive
 later than the model's arc. The earliest change at an output comes before that arc, so time hold
@@ -299,17 +340,16 @@ at the neighbors' registers with the last column as the margin.
 Corner    Setup (ps)   Hold (ps)   Clock-to-output  Earliest output
                                    (ps)             change (ps)
 ========  ===========  ==========  ===============  ===============
-Slow      44.37        33.82       42.15            108.98
-Typical   32.51        26.50       33.17            82.53
-Fast      25.86        22.15       28.86            67.87
+Slow      43.35        33.84       42.40            152.41
+Typical   31.84        27.96       34.03            103.19
+Fast      25.39        23.97       29.21            75.91
 ========  ===========  ==========  ===============  ===============
 
 The models list ``VDD`` and ``VSS`` as plain inputs, so leave them unconnected in the top's
 netlist. There is no model of the shift mode.
 
-``make eco1-check-views`` (``make check-views`` for release 1.1) compares the views with the
-layout at every corner, as recorded in *Hand-off views against the layout*. In run release-1.2
-the abstract's outline, origin, pin names, pin
+``make check-views`` compares the views with the layout at every corner, as recorded in *Hand-off
+views against the layout*. In run release-2.0 the abstract's outline, origin, pin names, pin
 shapes (layer, position and direction) and pin edges equal the DEF, its blockages lie on M1 to M7
 alone, and nothing is on M8, M9, V7 or V8. Each model's setup, hold and clock-to-output were
 compared with the block's own port timing on the handed-off parasitics, for every port of the four
@@ -321,9 +361,9 @@ from its table. Every check passed, with these figures of the model minus the bl
 Corner    Clock-to-output tolerance,   Largest clock-to-output difference
           at most (ps)                 (ps)
 ========  ===========================  ===================================
-Slow      3.67                         -2.93 (``vrf_rsp_data[1018]``)
-Typical   2.64                         -2.03 (``vrf_rsp_data[1018]``)
-Fast      2.09                         -1.56 (``vrf_rsp_data[1018]``)
+Slow      2.82                         -2.29 (``vrf_rsp_data[771]``)
+Typical   2.07                         -1.65 (``l2_req_data[463]``)
+Fast      1.67                         -1.31 (``l2_req_data[463]``)
 ========  ===========================  ===================================
 
 The check does not cover the netlists, the slew tables, the pin capacitances, the clock and reset
@@ -347,3 +387,13 @@ routed again and the fill placed anew. In release 1.1, ``COMMAND`` bit 2 is igno
 release-1.2 signed release 1.1 off again beside the ECO, and *Release 1.2: run release-1.2*,
 section Sign-off of both configurations, gives both sets of figures. The views of
 release 1.1 carry the header ``commit 7831e09, run release-1.1``.
+
+Release 1.2 is commit 3267247, built by run release-1.2 and signed off under ``--release``. Its
+views carry the header ``commit 3267247, run release-1.2``. It stays buildable from its commit,
+where ``make signoff`` rebuilds release 1.1 and ECO 1 and ``make eco1-views`` writes its views.
+
+Release 2.0 is commit 82355e0, built by run release-2.0. Against release 1.2 its interface, pins,
+outline and power grid are unchanged, the port-register clock means lie within 5 ps, ``COMMAND``
+bit 2 behaves as in release 1.2, and the layout adds the spare cells. Its cells, wires and clock
+tree are new, so take all of its views, ``spares.csv`` included. *Release 2.0: run release-2.0*
+compares its figures with release 1.2's.

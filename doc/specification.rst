@@ -654,7 +654,7 @@ registers, such as a status bit or a corrected condition. A change of ECO 1's si
 needs a new base.
 
 The spares stand in 37 clusters of 17 spare cells and 2 tie cells, 703 cells in all, 1.3% of the
-55,076 cells other than taps and fill in trial t20a's final layout. The flow
+55,066 standard cells other than taps and fill in trial t20a's final netlist. The flow
 places the clusters on a grid in each channel of rows between the macro columns, as few per
 channel as keep every row within 26 um (Manhattan) of a cluster's center, which leaves 4 um of the
 30 um rule for the spread of a legalized cluster. The grid is 2 by 3 clusters in each of the five

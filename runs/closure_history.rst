@@ -105,3 +105,14 @@ repeated it. It ended SIGNOFF PASS with the same figures (its ``--record`` equal
 and every own check passed. ``signoff/pending`` is empty from commit 8079528 on, and
 ``runs/signoff.csv`` holds closure-14's ``--record``. The `fifth closure pass <closure_5.rst>`_
 gives both runs' figures, and closure-13's.
+
+Release 2.0
+-----------
+
+Release 2.0 rebuilt the block from an RTL that holds ECO 1's change, with spare cells added after
+global placement. Trial t20a (`release 2.0 trial <release_2_0_trial.rst>`_) closed it in one pass
+and two fixes, both in a new last stage on the routed database that changes no wire: flavor swaps
+for the one output that the routed ECO stage's last routes left at -0.8 ps, and an SLVT repeater
+in the ``core_clk`` trunk that brings the port-register clock means within 5 ps of release 1.2's.
+Run release-2.0 rebuilt t20a's layout from a clean clone and signed it off under ``--release``
+(`release 2.0 <release_2_0.rst>`_).

@@ -98,6 +98,15 @@ eco-path        1      eco      +25.1      -            +9.9        0         0 
 release-1.2     1      signoff  +25.2      0.0          +9.0        0         0     56.7%  `Release 1.2 <release_1_2.rst>`_
 release-1.2     1      eco      +25.1      -            +9.9        0         0     -      `Release 1.2 <release_1_2.rst>`_
 release-1.2     1      signoff  +25.2      0.0          +8.7        0         0     56.8%  `Release 1.2 <release_1_2.rst>`_
+t20a            1      place    +43.7      0.0          not run     -         -     -      `Release 2.0 trial <release_2_0_trial.rst>`_
+t20a            1      timing   +17.7      0.0          +3.8        -         -     -      `Release 2.0 trial <release_2_0_trial.rst>`_
+t20a            1      groute   +10.3      0.0          +1.9        0         -     -      `Release 2.0 trial <release_2_0_trial.rst>`_
+t20a            1      route    -1.2       -            -6.0        0         0     -      `Release 2.0 trial <release_2_0_trial.rst>`_
+t20a            1      eco      -0.8       -            +9.8        0         0     -      `Release 2.0 trial <release_2_0_trial.rst>`_
+t20a            1      swap     +20.8      0.0          +9.8        0         0     -      `Release 2.0 trial <release_2_0_trial.rst>`_
+t20a            1      signoff  +20.2      0.0          +9.8        0         0     53.5%  `Release 2.0 trial <release_2_0_trial.rst>`_
+t20a            1      signoff  +20.8      0.0          +10.0       0         0     -      `Release 2.0 trial <release_2_0_trial.rst>`_
+release-2.0     1      signoff  +20.8      0.0          +10.0       0         0     53.5%  `Release 2.0 <release_2_0.rst>`_
 ==============  =====  =======  =========  ===========  ==========  ========  ====  =====  =================================
 
 Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up to rtl-fix,
@@ -117,4 +126,7 @@ the release run, whose sign-off command refused ``--release`` together with ``--
 gives the flow's extracted figures of its last ECO round. Run release-1.2 has three rows: the
 sign-off of release 1.1 (``signoff/l1d.toml``), the ECO 1 stage (its repair step's extracted
 figures) and the sign-off of the ECO's layout (``signoff/l1d_eco1.toml``). Run eco-path made ECO
-1 in a clone of the same commit into which release-1.1's build folder had been copied.
+1 in a clone of the same commit into which release-1.1's build folder had been copied. Trial t20a
+has two sign-off rows: the full run with ``--record`` before the trunk repeater's swap, and
+``--only clocks,slack,electrical`` after it. Its utilization and that of release-2.0 are the
+floorplan check's figure, which reads 53.9% on release 1.2.
