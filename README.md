@@ -56,7 +56,7 @@ except for the CI row.
 | Scan shift through every chain | no wrong bit | 16 chains, 11,017 flops (74 spares), 0 wrong bits; `scan_out` gated low with `scan_en` low | `make scan-shift` |
 | Floorplan and chains | pass | pass | `make check-floorplan` |
 | Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on release 2.0's views, `spares.csv` among them | `make check-views` |
-| CI (clean clone, empty HOME) | passes | 8 of 8 steps in 10 minutes | run ci-2.0b (commit 0999536, which differs from the latest only in documents and run records), `bash .ci/run` | `bash .ci/run` |
+| CI (clean clone, empty HOME) | passes | 8 of 8 steps in 12 minutes | run ci-281164b (commit 281164b, which differs from the latest only in this row), `bash .ci/run` | `bash .ci/run` |
 
 The clock figures at TT and FF from `make clock-report` are in the
 [record of release 2.0](runs/release_2_0.rst).
