@@ -642,6 +642,46 @@ test or run that covers it.
        with a gated register, and the new net is at least 154 um long across three macro columns,
        not about 100 um.
      - minor
-     - Left to ECO 2, whose specification must give the bit's exact cycle. Release 2.0 is not
-       changed by it.
-     - Not covered yet: ECO 2's review and sign-off.
+     - ECO 2 samples the store buffer through gates alone, in the snapshot cycle with every other
+       field, and uses no spare flop. Its long input takes three spare buffers across the macro
+       columns.
+     - The specification's store-buffer status (no register in the bit's path); ECO 2's trial
+       record (spares used, the routed net).
+   * - R69
+     - ECO 2's first text, read against the requirements and the rest of the specification: the
+       retire edge that decides bit 3 was not settled (a beat "sent" could mean loaded into the
+       output register or transferred, and "update done" differed between sections), the
+       snapshot edge was given but not the capture edge, the interface claimed edge-exact cases
+       that no port shows, and the acknowledge's edge against the snapshot load was not given.
+     - serious
+     - The specification's store-buffer status defines the live state by edge: live from the
+       accepting edge, retired at the first edge by which the last beat is in the link's output
+       register and the cache work has ended at its data-stage edge. It gives both snapshot
+       edges. The APB handshake gives the snapshot cycle and the acknowledge's edge. The
+       interface gives the port-level rule and says that a store near the read can show either
+       way.
+     - Bench run test=store_buffer (ECO 2's bench patch): stores placed at 13 offsets around the
+       read, each edge case reached. The second text was not reviewed again.
+   * - R70
+     - The interface's drain procedure (bit 3 at 1 and both counters at 0) shows neither loads,
+       misses nor fills, misses a store held at the LSU port, and passes after a core reset that
+       dropped the stores or after a stray acknowledgment zeroed the counter. Software cannot tell
+       release 2.1 from 2.0 by ``ID``, and on 2.0 the poll never ends.
+     - serious
+     - The interface says what the procedure shows (every store has reached the L2 and the
+       cache), names what it does not, asks for no store at the port, bit 3, the agent counter and
+       ``ACK_ERROR`` in one read, warns of a core reset, and tells software to know the release or
+       give the poll a time-out. Unlisted bits read 0.
+     - None: ``ID`` stays as released, since a new value would change logic in the APB domain
+       beyond the ECO.
+   * - R71
+     - Smaller faults of ECO 2's first text: the rule only at depth 1 in the interface, no value
+       after a core reset or in shift, "a core-register read" taken to include ``COMMAND``, the
+       system counter named where only the agent counter counts every store, the rule given
+       twice in different words, and style (clauses joined by colons and semicolons, the paragraph
+       placed ahead of the store rate).
+     - minor
+     - The interface gives the rule for any depth, the value after reset, and the four registers
+       that are read by snapshot. The exact rule stands once, in the specification, under its own
+       heading after the store rate.
+     - Read against the second text.

@@ -263,11 +263,29 @@ Address   Name               Domain  Access   Fields
 0x000     ``ID``             APB     RO       [31:0] 0x4C31_4401.
 0x004     ``CTRL``           APB     RW       [0] ``NO_ALLOCATE``: load misses return data without installing. Reset 0.
 0x008     ``COMMAND``        core    RW       Write [0] ``INVALIDATE`` (as a system-scope acquire, in its own slot), [1] ``CLEAR_ERRORS`` (clears ``ACK_ERROR`` and ``PARITY_LOG``), [2] ``CLEAR_COUNTERS`` (zeroes ``LOAD_HITS`` and ``LOAD_MISSES``, present from release 1.2). The write completes once the core has carried out every bit set. Read returns 0 without error, also during a core reset.
-0x010     ``STATUS``         core    RO       [0] ``LINK_UP``, [1] ``ACK_ERROR``, [2] ``PARITY_ERROR`` (a parity error is logged), [21:12] agent counter, [31:22] system counter.
+0x010     ``STATUS``         core    RO       [0] ``LINK_UP``, [1] ``ACK_ERROR``, [2] ``PARITY_ERROR`` (a parity error is logged), [3] ``STORE_BUFFER_EMPTY`` (no store held in the store buffer, present from release 2.1, 0 before), [21:12] agent counter, [31:22] system counter.
 0x014     ``PARITY_LOG``     core    RO       [5:0] set and [7:6] way of the first error since clear, [15:8] error count, saturating at 255.
 0x018     ``LOAD_HITS``      core    RO       [31:0] load hits since the last core reset or ``CLEAR_COUNTERS``, wrapping.
 0x01C     ``LOAD_MISSES``    core    RO       [31:0] load misses since the last core reset or ``CLEAR_COUNTERS``, wrapping.
 ========  =================  ======  =======  ===========================================================
+
+Bits that the table does not list read 0. A read of ``STATUS``, ``PARITY_LOG``, ``LOAD_HITS`` or
+``LOAD_MISSES`` returns every field as it stood in one core cycle, the snapshot cycle, which ends
+3 to 4 core cycles after the APB side raises its request.
+
+``STORE_BUFFER_EMPTY`` reads 0 while any store-buffer entry holds a store (the block has one entry).
+A store with a non-empty byte mask holds its entry from its accept until its last write beat has
+gone out on ``l2_req_*`` and its write into the cache is done. A store with an empty mask holds
+none. The bit reads 1 after a core reset. Because the sampled cycle is known only to within the
+synchronizer's uncertainty, a store accepted or retiring near the read can show either way. Bit 3
+does not show loads, misses or fills in flight, and stores whose beats have left are counted by the
+agent counter until the L2 acknowledges them.
+
+To see that every store has reached the L2 and the cache, issue no store from before the first
+read until the last, and read ``STATUS`` until one read returns bit 3 at 1, the agent counter at 0
+and ``ACK_ERROR`` at 0. A core reset between reads gives the same result with the stores dropped.
+Release 2.0 and earlier read bit 3 as 0, and ``ID`` is the same in all releases, so software must
+know the release from elsewhere or give the poll a time-out.
 
 ``CLEAR_COUNTERS`` takes effect at one core clock edge. At most one load is counted in a cycle,
 and a load counted in the cycle that ends at that edge is counted after the clear, so its counter
@@ -313,8 +331,8 @@ In scan shift both clocks run at 100 MHz and ``scan_en`` is 1. There are 16 chai
 scan flop inverts, since the kit's scan flop has only an inverted output, so a chain with an odd
 number of flops inverts. Every chain does so in release 1.1. In releases 1.2 and 2.0, chain 15
 holds an even number and does not (50 and 52 flops), and the other chains invert (release 2.0: 731
-flops each). Release 2.0's chains include 74 spare flops, whose ``D`` is tied low. Every output can toggle
-during shift, so the neighbors must ignore this block while ``scan_en`` is 1, and a core reset must
+flops each). Release 2.0's chains include 74 spare flops, whose ``D`` is tied low, and release 2.1
+keeps the chains of release 2.0. Every output can toggle during shift, so the neighbors must ignore this block while ``scan_en`` is 1, and a core reset must
 follow shift before functional traffic.
 
 Each ``scan_out`` bit is the AND of ``scan_en`` and the last flop of its chain. It is therefore 0

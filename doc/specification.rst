@@ -263,6 +263,29 @@ full sectors are written at edge 3, so the entry is last read at edge 3.
 The block is built with one entry (see `Sizing parameter`_), so as built it takes back-to-back
 full-line stores at one every three cycles.
 
+Store-buffer status
+~~~~~~~~~~~~~~~~~~~
+
+From release 2.1, ``STATUS`` bit 3 (``STORE_BUFFER_EMPTY``) is 1 when no store-buffer entry was live
+in the snapshot cycle (see `APB handshake`_), and 0 when one was. With the built depth of 1 it is
+the inverse of the one entry's live bit in that cycle. An entry becomes live at the edge that
+accepts a store with a non-empty mask into it. It retires, and stops being live, at the first edge
+at which both of the following have happened, at that edge or before it:
+
+* its last write beat is loaded into the link's output register, so that the beat is on
+  ``l2_req_*`` in the next cycle;
+* its cache work ends, at the data-stage edge of its own slot (edge 3, later under a stall) when no
+  sector that it touches is a partial hit, or else at the data-stage edge of its store-update slot.
+
+Since the snapshot register loads at the edge that ends the snapshot cycle, the bit reads 0 for a
+store accepted at the capture edge or earlier and retiring at the snapshot edge or later. A store
+accepted at the snapshot edge is not seen, and nor is one that retired at the capture edge. A store
+with an empty mask never makes the entry live. Loads, fills and the request queue play no part in
+the bit, and a store in the queue always has a live entry. Stores whose beats have left but whose
+acknowledgments are outstanding are counted by the agent counter in the same snapshot. After a
+core reset the bit reads 1. In ``shift`` it has no meaning until the core reset that must follow.
+In release 2.0 and earlier, bit 3 reads 0.
+
 Ordering rules, stalls and bypasses
 -----------------------------------
 
@@ -381,7 +404,11 @@ a read or command flag and a three-bit field (two bits before release 1.2). The 
 bits name the register for a read, and all three carry the command bits for a write. The word is
 loaded at the setup edge, one APB cycle before the request rises, and it has no reset, so a reset
 never changes it while the core may sample it. When the core sees the request it captures the
-word, takes a snapshot of the addressed status word and raises the acknowledge. ``CLEAR_ERRORS``
+word, takes a snapshot of the addressed status word and raises the acknowledge. The snapshot cycle
+is the core cycle after the capture edge, the edge at which the core takes the request word. Every
+field of the snapshot shows the block's state in that cycle. The snapshot register loads at the edge
+that ends it, the acknowledge rises at the same edge, and the snapshot holds until the next read's
+snapshot edge. ``CLEAR_ERRORS``
 and ``CLEAR_COUNTERS`` are one-cycle pulses in the cycle after the capture. For ``INVALIDATE`` the
 core holds ``command_invalidate`` from that cycle until the request stage issues the invalidate
 slot (``command_taken``), and only then raises the acknowledge. A write with several command bits
@@ -706,6 +733,18 @@ spares, ties and tie nets. It also checks that every listed spare is changed and
 spare, free of dont_touch.
 
 ``spares.csv`` among the hand-off views gives each spare's instance, cell, place and clock net.
+
+ECO 2 (release 2.1, `Store-buffer status`_) adds the term that sets ``STATUS`` bit 3 to the
+snapshot register's existing data input, which reads 0 there for ``STATUS``. The term is the
+product of the snapshot's load condition, the ``STATUS`` field select and the entry's inverted live
+bit, which the entry's flop drives at its ``QN`` pin. In trial t21a it takes 7 spares and no flop, so the bit
+passes no register on its way and is sampled in the snapshot cycle with every other field. The OR
+gate, NAND2 and NOR2 stand in cluster 01 beside the snapshot register, the AND2 in cluster 04, and
+three BUFx4 of clusters 15, 09 and 06 carry the live bit about 220 um (Manhattan) from the control
+column across three macro columns. The first buffer stands beside the entry's flop, so the flop's
+own net gains only one pin, and no buffer drives more than 60 um, the largest gap between
+clusters of neighboring channels across two macro columns being 57.3 um. The change rewires 19 nets
+and adds, removes, moves and resizes no cell.
 
 Floorplan
 ---------
