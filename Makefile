@@ -13,5 +13,6 @@ include flow/final.mk
 include flow/views.mk
 include flow/scan.mk
 include flow/signoff.mk
+include flow/eco2.mk
 include tb/bench.mk
 include model/model.mk

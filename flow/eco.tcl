@@ -403,6 +403,11 @@ proc unroute_signal_nets {names} {
   return $unrouted
 }
 
+# Leave the steps out where another script sources this one for its procedures
+if {![info exists ::env(ECO_STEP)]} {
+  return
+}
+
 set step $::env(ECO_STEP)
 if {$step eq "extract"} {
   # Extract a routed database and time it

@@ -87,6 +87,19 @@ if {$view eq "routed"} {
     }
   }
   puts "eco: $added added cells highlighted, $listed_found of [llength $added_names] listed names among them"
+
+  # Draw the changed nets in the same color
+  if {[info exists ::env(PICTURE_NETS)]} {
+    set nets 0
+    foreach name [regexp -all -inline {\S+} $::env(PICTURE_NETS)] {
+      if {[$block findNet $name] eq "NULL"} {
+        error "net $name is not in the database"
+      }
+      gui::highlight_net $name 4
+      incr nets
+    }
+    puts "eco: $nets changed nets highlighted"
+  }
   if {$added == 0} {
     error "no added cell found, so the picture would mark nothing"
   }
