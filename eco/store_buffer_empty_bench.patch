@@ -2,13 +2,12 @@ diff --git a/design.json b/design.json
 index 56a416e..2216606 100644
 --- a/design.json
 +++ b/design.json
-@@ -68,7 +68,8 @@
+@@ -68,7 +68,7 @@
        "+test=parity",
        "+test=cases",
        "+test=random +seed=1",
 -      "+test=fill_buffer,return_only,reset_requests"
-+      "+test=fill_buffer,return_only,reset_requests",
-+      "+test=store_buffer"
++      "+test=fill_buffer,return_only,reset_requests,store_buffer"
      ]
    },
    "spec": "doc/specification.rst",
