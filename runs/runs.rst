@@ -107,6 +107,9 @@ t20a            1      swap     +20.8      0.0          +9.8        0         0 
 t20a            1      signoff  +20.2      0.0          +9.8        0         0     53.5%  `Release 2.0 trial <release_2_0_trial.rst>`_
 t20a            1      signoff  +20.8      0.0          +10.0       0         0     -      `Release 2.0 trial <release_2_0_trial.rst>`_
 release-2.0     1      signoff  +20.8      0.0          +10.0       0         0     53.5%  `Release 2.0 <release_2_0.rst>`_
+t21a            1      eco      +20.8      -            +10.0       0         0     -      `ECO 2 trials <eco2_trial.rst>`_
+t21b            1      eco      +20.8      -            +10.0       0         0     -      `ECO 2 trials <eco2_trial.rst>`_
+t21b            1      signoff  +21.0      0.0          +9.2        0         0     -      `ECO 2 trials <eco2_trial.rst>`_
 ==============  =====  =======  =========  ===========  ==========  ========  ====  =====  =================================
 
 Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up to rtl-fix,
@@ -117,7 +120,8 @@ global route of grid-3pair overflowed and was stopped, so its figures are those 
 ``signoff.csv`` beside this table is written by ``signoff run signoff/l1d.toml --record`` (run
 closure-14, inside its ``make signoff``) and holds the main figures that the sign-off check
 ``record`` compares later runs with. Its ``l1d_eco1`` rows come from ``signoff run
-signoff/l1d_eco1.toml --record`` on the final layout of run eco1-trial. The global routes of closure-7 and closure-8 were stopped by
+signoff/l1d_eco1.toml --record`` on the final layout of run eco1-trial, and its ``l1d_eco2`` rows
+from ``signoff run signoff/l1d_eco2.toml --record`` on the final layout of trial t21b. The global routes of closure-7 and closure-8 were stopped by
 hand after 48 and 69 minutes without a result. The third ECO round of groute-trial and of
 eco-preview (and so of closure-13) stopped with a segmentation fault inside OpenROAD and was
 dropped; their ECO rows give the second round's figures. Sign-off TNS counts the setup endpoints of the

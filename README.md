@@ -117,8 +117,8 @@ platform is read from `$FLOW_HOME/platforms/asap7` at build time.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: kit, `signoff run signoff/l1d.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the spares check on the placed database, each check with its bad twin |
-| `make signoff [SIGNOFF_FLAGS=--release]` | Rebuilds the block from a clean checkout to GDS, then runs `signoff run` on `signoff/l1d.toml` (every check, both modes, all corners) and every own check side by side, and fails if any failed (about two and a half hours) |
+| `bash .ci/run` | The test command: kit, `signoff run signoff/l1d.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, ECO 2's patches applied to a copy with the same sign-off checks on `signoff/l1d_eco2.toml`, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the spares check on the placed database, each check with its bad twin |
+| `make signoff [SIGNOFF_FLAGS=--release]` | Rebuilds release 2.0 and ECO 2 from a clean checkout to GDS, runs `signoff run` on `signoff/l1d.toml` and `signoff/l1d_eco2.toml` (every check, both modes, all corners) and every own check on both layouts, and fails if any failed (about three and a quarter hours) |
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
 | `make fourstate` | Icarus run in which no control output may be unknown after reset |
 | `make model` | Both Murphi models and their rule variants (about 12 minutes, outside CI) |
@@ -131,6 +131,8 @@ platform is read from `$FLOW_HOME/platforms/asap7` at build time.
 | `make clock-report` | Clock insertion and skew over all sinks and over the port registers, at each corner, on the views' parasitics |
 | `make overview-picture` | The overview picture of macros, cells and clock tree (ImageMagick's `magick` makes the small copy) |
 | `make scan-shift`, `make slvt-share`, `make check-layers`, `make check-floorplan`, `make check-spares` | The own checks on the final layout; each has a `-bad` twin that must fail |
+| `make eco2` | ECO 2 on release 2.0's routed layout: the patched RTL synthesized, the changed logic found and mapped onto spare gate kinds (`flow/eco2_patch.py`), wired into the nearest spares with spare buffers along long inputs and the changed nets routed alone (`flow/eco2.tcl`), extracted and timed before and after, into `build/eco2/` |
+| `make eco2-views [RUN=name]`, `make eco2-check-views`, `make eco2-clock-report`, `make eco2-picture`, `make own-checks-eco2` | The same views, checks and picture for ECO 2's layout; the spares check reads the ECO's list of used spares, `build/eco2/spares_used.txt` |
 | `make pins-def PINS_FROM_DB=... RUN=...` | Writes `signoff/release_1_2_pins.def`, the pins, outline and macros of release 1.2 that the sign-off's `[frozen]` table compares against, from release 1.2's final database |
 
 `build/` holds every result and is never committed. Documents are in `doc/`: the
