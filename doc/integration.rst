@@ -8,13 +8,17 @@ load-store unit (LSU) on its south edge and the vector register file (VRF) on it
 L2 link enters on the east short edge, and APB, clocks, resets and scan on the west short edge.
 Every port and register is described in *Interface of the L1 data cache*.
 
-This page describes release 2.0, which is commit 82355e0: a new all-layer base whose RTL holds
-``COMMAND`` bit 2 (``CLEAR_COUNTERS``, released in 1.2 as ECO 1) and whose layout carries spare
-cells for metal-only fixes. Run release-2.0 built it and signed it off (SIGNOFF PASS under
-``--release``), and every figure on this page comes from that run. Its outline, pins, pin order
-and power grid equal release 1.2's, and the mean clock arrival at its port registers lies within
-5 ps of release 1.2's at every corner, so a top that integrated release 1.2 takes release 2.0's
-views without moving a wire or rebalancing its registers.
+This page describes release 2.1: release 2.0 (commit 82355e0) with ECO 2, a metal-only change that
+adds ``STATUS`` bit 3 (``STORE_BUFFER_EMPTY``) from the layout's spare cells. Release 2.0 is a new
+all-layer base whose RTL holds ``COMMAND`` bit 2 (``CLEAR_COUNTERS``, released in 1.2 as ECO 1)
+and whose layout carries spare cells for such fixes. Run release-2.1 rebuilt release 2.0, made ECO
+2 on its routed database and signed both off (SIGNOFF PASS under ``--release``), and every figure on
+this page comes from that run and from release 2.1's layout unless it names another. ECO 2 adds,
+removes, moves and resizes no cell and keeps fill, so release 2.1 differs from release 2.0 in the
+metal and via layers alone. Its outline, pins, pin order and power grid equal release 2.0's and
+1.2's, and the mean clock arrival at its port registers lies within 5 ps of release 1.2's at every
+corner, so a top that integrated release 1.2 or 2.0 takes release 2.1's views without moving a wire
+or rebalancing its registers.
 
 Outline and neighbors
 ---------------------
@@ -77,8 +81,8 @@ Clocks
 
 ``core_clk`` runs at 850 MHz (1176.4 ps in the constraints) and ``apb_clk`` at 100 MHz,
 asynchronous to it. In scan shift both run at 100 MHz. The LSU, VRF and L2 ports are all in
-``core_clk``. The block's trees start at its clock pins. The clock report of run release-2.0
-(``make clock-report``) gives their latency from the clock pin to every clock sink (registers and
+``core_clk``. The block's trees start at its clock pins. The clock report of run release-2.1 on
+release 2.1's layout (``make eco2-clock-report``) gives their latency from the clock pin to every clock sink (registers and
 macro clock pins), over 10,975 sinks of ``core_clk`` and 52 of ``apb_clk``. It times the
 views' parasitics with no driver on the clock pin.
 
@@ -87,13 +91,13 @@ Clock    ``core_clk`` (ps)      ``apb_clk`` (ps)
 -------  ---------------------  ---------------------
 Corner   Least   Mean    Most   Least   Mean    Most
 =======  ======  ======  =====  ======  ======  =====
-Slow     349.0   401.9   438.0  77.4    79.2    80.6
-Typical  273.4   311.1   334.8  55.5    57.1    58.3
-Fast     230.4   259.7   278.9  43.1    44.6    45.8
+Slow     349.2   401.9   438.0  77.4    79.2    80.6
+Typical  273.6   311.1   334.8  55.5    57.1    58.3
+Fast     230.5   259.8   278.9  43.1    44.6    45.8
 =======  ======  ======  =====  ======  ======  =====
 
 The port budgets below count from the mean clock arrival at the block's port registers. The
-sign-off of run release-2.0 measured that mean with the BUFx2 that the constraints put on the clock
+sign-off of release 2.1 in run release-2.1 measured that mean with the BUFx2 that the constraints put on the clock
 pin. The clock report gives it for ``core_clk`` alone, without that buffer. The budgets refer to
 the sign-off figures, which lie within 5 ps of release 1.2's, given in parentheses.
 
@@ -108,7 +112,8 @@ Fast      242.6 (240.1)       41.5 (43.2)         259.1 (256.2)
 
 Balance the LSU, VRF and L2 registers that face the block to the sign-off's mean arrival, so that
 the budgets mean at the top what they meant in the block. A top balanced to release 1.2 needs no
-change. At the slow corner every port register of ``core_clk`` lies within 28.0 ps of that mean,
+change, and so does one balanced to release 2.0, whose means are the same to 0.1 ps. At the slow
+corner every port register of ``core_clk`` lies within 28.0 ps of that mean,
 against the sign-off's limit of 58.8 ps. The release's flow makes the second repeater of the
 ``core_clk`` trunk an SLVT cell, which takes 8.3, 5.4 and 3.0 ps off every ``core_clk`` sink at
 SS, TT and FF and holds the mean within the 5 ps.
@@ -130,26 +135,29 @@ West   ``apb_*``       apb_clk    4.5 ns
 West   ``scan_*``      both       45% of the period
 =====  ==============  =========  ======================
 
-The worst slack that each interface met in the functional mode in the sign-off of run release-2.0
-follows, in ps, with the corner of each figure in parentheses. An input's figure is the worst
+The worst slack that each interface met in the functional mode in the sign-off of release 2.1 in
+run release-2.1 follows, in ps, with the corner of each figure in parentheses. An input's figure is the worst
 among the endpoints whose own worst path starts at that interface. The functional constraints
 hold ``scan_en`` at 0, so the scan outputs have no path there. In shift mode they met setup by
-415.0 ps at SS (``scan_en`` to ``scan_out[15]``) and hold by 60.6 ps at FF. Refresh the table
-after a new sign-off run with ``tclsh scripts/interface_slack.tcl build/signoff/l1d``, which
-prints it in this form.
+414.9 ps at SS (``scan_en`` to ``scan_out[15]``). Their hold in shift was not read out for release
+2.1 (60.6 ps at FF in release 2.0). Refresh the table after a new sign-off run with ``tclsh
+scripts/interface_slack.tcl build/signoff/l1d_eco2``, which prints it in this form. Against
+release 2.0, the hold of every ``core_clk`` input at FF reads 0.9 ps less and that of every
+``core_clk`` output 0.9 ps more, because the sign-off times the ports from a port register near
+the mean arrival, and that register changed (see *Release 2.1: run release-2.1*).
 
 ======  =========  ============  ============  ============================================
 Edge    Direction  Setup         Hold          Worst setup path
 ======  =========  ============  ============  ============================================
-South   input      +29.7 (SS)    +10.1 (FF)    lsu_req_op[1] to u_bank2.u_store_slice.g_entry[0].u_gate.u_icg_21/ENA
-South   output     +411.2 (SS)   +52.2 (FF)    lsu_req_ready
-North   input      +29.8 (SS)    +34.7 (FF)    vrf_rsp_ready to u_bank3.u_skid_gate.u_icg_8/ENA
-North   output     +363.1 (SS)   +45.0 (FF)    vrf_rsp_id[7]
-East    input      +47.6 (SS)    +10.4 (FF)    l2_fill_data[253] to u_l2_link.g_fill_entry[2].data_q[253]$_DFF_P_/D
-East    output     +20.8 (SS)    +49.0 (FF)    l2_req_data[237]
+South   input      +29.6 (SS)    +9.2 (FF)     lsu_req_op[1] to u_bank2.u_store_slice.g_entry[0].u_gate.u_icg_21/ENA
+South   output     +411.3 (SS)   +53.1 (FF)    lsu_req_ready
+North   input      +29.7 (SS)    +33.8 (FF)    vrf_rsp_ready to u_bank3.u_skid_gate.u_icg_8/ENA
+North   output     +363.2 (SS)   +45.9 (FF)    vrf_rsp_id[7]
+East    input      +47.5 (SS)    +9.5 (FF)     l2_fill_data[253] to u_l2_link.g_fill_entry[2].data_q[253]$_DFF_P_/D
+East    output     +21.0 (SS)    +49.9 (FF)    l2_req_data[237]
 West    input      +4953.4 (SS)  +15.0 (FF)    apb_pwrite to u_apb_regs.prdata_q[27]$_SDFFE_PN0P_/D
-West    output     +5256.1 (SS)  +56.8 (FF)    apb_prdata[29]
-Scan    input      +200.7 (SS)   +12.6 (FF)    scan_in[9] to u_l2_link.g_fill_entry[0].data_q[314]$_DFF_P_/SI
+West    output     +5256.5 (SS)  +56.8 (FF)    apb_prdata[29]
+Scan    input      +200.6 (SS)   +11.7 (FF)    scan_in[9] to u_l2_link.g_fill_entry[0].data_q[314]$_DFF_P_/SI
 Scan    output     no path       no path       
 ======  =========  ============  ============  ============================================
 
@@ -201,8 +209,9 @@ Scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Every scan flop
 inverts, since the kit's scan flop has only an inverted output, so a chain with an odd number of
 flops inverts from ``scan_in`` to ``scan_out`` and one with an even number does not. In release
-2.0 chains 0 to 14 invert and chain 15 does not, as in release 1.2. The chains hold the 74 spare
-flops too (see `Spare cells`_). The lengths in run release-2.0 (``make scan-shift``):
+2.0 and 2.1 chains 0 to 14 invert and chain 15 does not, as in release 1.2. The chains hold the 74
+spare flops too (see `Spare cells`_), and ECO 2 leaves them as they are. The lengths in run
+release-2.1 (``make eco2-scan-shift``):
 
 =========================  ========  =====
 Chains                     Clock     Flops
@@ -258,6 +267,22 @@ not serve a change of ECO 1's size (276 gates). The logic spares and ties are do
 database, so an ECO clears that on the spares it uses and lists them, and the spares check
 confirms that exactly the listed spares changed.
 
+ECO 2 uses 7 of the spares and no spare flop. Its list is ``build/eco2/spares_used.txt``, and
+``spares.csv`` among release 2.1's views still lists all 703 cells. A later ECO on release 2.1
+must leave these 7 out:
+
+=======================  =======  ===========================================================
+Spare                    Cluster  Use in release 2.1
+=======================  =======  ===========================================================
+``spare_c15_BUFx4_0``    15       Buffers the store-buffer entry's live bit beside its flop
+``spare_c09_BUFx4_0``    09       Second buffer on that net
+``spare_c06_BUFx4_0``    06       Third buffer on that net
+``spare_c04_AND2x2_0``   04       ``STATUS`` bit 3 term
+``spare_c01_NAND2x1_1``  01       ``STATUS`` bit 3 term
+``spare_c01_NOR2x1_1``   01       ``STATUS`` bit 3 term
+``spare_c01_OR2x2_0``    01       Drives the snapshot register's bit 3
+=======================  =======  ===========================================================
+
 Power
 -----
 
@@ -274,8 +299,9 @@ VSS    50.88, 99.48, 148.08, 202.08, 250.68, 299.28, 347.88
 
 The block's limit of 3% static IR drop per rail is measured from these points and is the block's
 share, so the chip's own drop to the feed points comes on top. The grid runs a bundle of two M6
-strap pairs along each feed row, across the macro columns too. The sign-off of run release-2.0
-read the following static drop on the workload, for which it gave 46.19 mW at the typical corner.
+strap pairs along each feed row, across the macro columns too. The sign-off of release 2.1 in run
+release-2.1 read the following static drop on the workload, for which it gave 46.20 mW at the
+typical corner.
 
 =====  ========  =========  ============================
 Rail   Drop (%)  Drop (mV)  Worst point
@@ -304,8 +330,9 @@ Hand-off views
 its inputs changed. Each view names on its first line, in its own comment syntax, the commit that
 built it and the run (``make views RUN=NAME``, by default the commit). The commit carries
 ``-dirty`` when the tree differs from it outside ``runs/``. ``make -j3 views THREADS=1`` writes
-the three timing models side by side. The views of release 2.0 carry the header ``commit 82355e0,
-run release-2.0``.
+the three timing models side by side. ``make eco2-views`` writes release 2.1's views, from ECO 2's
+layout in ``build/eco2/final``, into ``build/eco2/views``. The views of release 2.1 carry the header
+``commit fbfd95a, run release-2.1``, and those of release 2.0 ``commit 82355e0, run release-2.0``.
 
 =====================  ==========================================================================
 View                   Contents
@@ -330,7 +357,7 @@ View                   Contents
 The timing models carry neither on-chip variation nor clock uncertainty, since
 ``write_timing_model`` leaves both out. Apply your own to the block's arcs. Each output has one
 clock-to-output arc, the latest, and the setup and hold of an input are single values at zero
-input slew. The view check of run release-2.0 prints how far the block's own timing with 5%
+input slew. The view check of release 2.1's views in run release-2.1 prints how far the block's own timing with 5%
 variation goes beyond the model, as the largest figure over the ports of the four edges. The
 block needs more setup and more hold at its inputs than the model gives, and its outputs arrive
 later than the model's arc. The earliest change at an output comes before that arc, so time hold
@@ -340,16 +367,16 @@ at the neighbors' registers with the last column as the margin.
 Corner    Setup (ps)   Hold (ps)   Clock-to-output  Earliest output
                                    (ps)             change (ps)
 ========  ===========  ==========  ===============  ===============
-Slow      43.35        33.84       42.40            152.41
-Typical   31.84        27.96       34.03            103.19
-Fast      25.39        23.97       29.21            75.91
+Slow      43.36        33.84       42.40            152.42
+Typical   31.85        27.96       34.03            103.20
+Fast      25.40        23.97       29.21            75.92
 ========  ===========  ==========  ===============  ===============
 
 The models list ``VDD`` and ``VSS`` as plain inputs, so leave them unconnected in the top's
 netlist. There is no model of the shift mode.
 
 ``make check-views`` compares the views with the layout at every corner, as recorded in *Hand-off
-views against the layout*. In run release-2.0 the abstract's outline, origin, pin names, pin
+views against the layout*. In run release-2.1, on release 2.1's views, the abstract's outline, origin, pin names, pin
 shapes (layer, position and direction) and pin edges equal the DEF, its blockages lie on M1 to M7
 alone, and nothing is on M8, M9, V7 or V8. Each model's setup, hold and clock-to-output were
 compared with the block's own port timing on the handed-off parasitics, for every port of the four
@@ -397,3 +424,10 @@ outline and power grid are unchanged, the port-register clock means lie within 5
 bit 2 behaves as in release 1.2, and the layout adds the spare cells. Its cells, wires and clock
 tree are new, so take all of its views, ``spares.csv`` included. *Release 2.0: run release-2.0*
 compares its figures with release 1.2's.
+
+Release 2.1 is commit fbfd95a, built by run release-2.1 and signed off under ``--release`` beside
+release 2.0, which the same run rebuilt exactly. It is release 2.0 with ECO 2: ``STATUS`` bit 3
+(``STORE_BUFFER_EMPTY``) made from 7 spare cells and new wires on 20 nets, with every cell, its
+place and the fill unchanged, and with the interface, pins, outline, power grid and clock tree of
+release 2.0. Take its GDS, netlists, Liberty and SPEF. Its abstract equals release 2.0's except for
+its header. *Release 2.1: run release-2.1* compares its figures with release 2.0's.

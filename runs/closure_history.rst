@@ -116,3 +116,12 @@ for the one output that the routed ECO stage's last routes left at -0.8 ps, and 
 in the ``core_clk`` trunk that brings the port-register clock means within 5 ps of release 1.2's.
 Run release-2.0 rebuilt t20a's layout from a clean clone and signed it off under ``--release``
 (`release 2.0 <release_2_0.rst>`_).
+
+Release 2.1
+-----------
+
+ECO 2 added ``STATUS`` bit 3 to release 2.0's routed layout from 7 spare cells and new wires,
+with no cell changed. Trials t21a and t21b (`ECO 2 trials <eco2_trial.rst>`_) made it on run
+release-2.0's database and moved no worst slack. Run release-2.1 rebuilt release 2.0 exactly, made
+the ECO again with the same result and signed both off under ``--release`` (`release 2.1
+<release_2_1.rst>`_).

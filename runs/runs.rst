@@ -110,6 +110,9 @@ release-2.0     1      signoff  +20.8      0.0          +10.0       0         0 
 t21a            1      eco      +20.8      -            +10.0       0         0     -      `ECO 2 trials <eco2_trial.rst>`_
 t21b            1      eco      +20.8      -            +10.0       0         0     -      `ECO 2 trials <eco2_trial.rst>`_
 t21b            1      signoff  +21.0      0.0          +9.2        0         0     -      `ECO 2 trials <eco2_trial.rst>`_
+release-2.1     1      signoff  +20.8      0.0          +10.0       0         0     53.5%  `Release 2.1 <release_2_1.rst>`_
+release-2.1     1      eco      +20.8      -            +10.0       0         0     -      `Release 2.1 <release_2_1.rst>`_
+release-2.1     1      signoff  +21.0      0.0          +9.2        0         0     56.3%  `Release 2.1 <release_2_1.rst>`_
 ==============  =====  =======  =========  ===========  ==========  ========  ====  =====  =================================
 
 Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up to rtl-fix,
@@ -132,5 +135,7 @@ sign-off of release 1.1 (``signoff/l1d.toml``), the ECO 1 stage (its repair step
 figures) and the sign-off of the ECO's layout (``signoff/l1d_eco1.toml``). Run eco-path made ECO
 1 in a clone of the same commit into which release-1.1's build folder had been copied. Trial t20a
 has two sign-off rows: the full run with ``--record`` before the trunk repeater's swap, and
-``--only clocks,slack,electrical`` after it. Its utilization and that of release-2.0 are the
+``--only clocks,slack,electrical`` after it. Run release-2.1 has a row for release 2.0's sign-off,
+one for ECO 2's stage (the flow's extraction of its layout) and one for ECO 2's sign-off, whose
+utilization is the floorplan check's on the final layout. Its utilization and that of release-2.0 are the
 floorplan check's figure, which reads 53.9% on release 1.2.

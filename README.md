@@ -9,83 +9,92 @@ of the GPU. The block is built on ASAP7 with the routing stack cut to M1 to M7, 
 4:1 strip of 385.776 by 96.390 um between the load-store unit (south) and the vector register
 file (north), with 8 data and 2 tag SRAM macros, placed flat.
 
-Release 2.0 is the signed-off block and the hand-off. It is a new all-layer base: its RTL holds
-ECO 1's change (`COMMAND` bit 2, `CLEAR_COUNTERS`, first released in 1.2 as an ECO), and its layout
+Release 2.1 is the signed-off block and the hand-off. It is release 2.0 with ECO 2, a metal-only
+change that adds `STATUS` bit 3 (`STORE_BUFFER_EMPTY`, the store buffer held no store in the
+snapshot cycle) from 7 of the layout's spare cells and new wires on 20 nets: no cell is added,
+removed, moved or resized, and fill stays. Release 2.0 is a new all-layer base: its RTL holds ECO
+1's change (`COMMAND` bit 2, `CLEAR_COUNTERS`, first released in 1.2 as an ECO), and its layout
 carries 703 spare cells in 37 clusters, so that later fixes can be made in the metal masks alone.
-Its ports, pin shapes, pin order and outline equal release 1.2's, and the mean clock arrival at
-its port registers lies within 5 ps of release 1.2's at every corner, so a top that integrated
-release 1.2 takes the new views without moving a wire. Run release-2.0, one `make signoff` in a
-clean clone of commit 82355e0 with the sign-off command under `--release`, ended SIGNOFF PASS in
-both modes at every corner with every own check passed, and its hand-off views passed their own
+The ports, pin shapes, pin order and outline equal release 1.2's, and the mean clock arrival at
+the port registers lies within 5 ps of release 1.2's at every corner, so a top that integrated
+release 1.2 or 2.0 takes the new views without moving a wire. Run release-2.1, one `make signoff`
+in a clean clone of commit fbfd95a with the sign-off command under `--release`, rebuilt release
+2.0 exactly, made ECO 2 on its routed database, and ended SIGNOFF PASS for both in both modes at
+every corner, with every own check passed on both layouts and the hand-off views passing their own
 check. Release 1.2 stays buildable from its commit (see Releases). The
 [closure history](runs/closure_history.rst) tells how the closure passes got to release 1.1.
 
-![Release 2.0's layout (run release-2.0's final database): the 703 spare cells in cyan, macros in green, the clock tree in red over the cells](runs/release_2_0_small.png)
+![Release 2.1's layout (run release-2.1's final database of ECO 2): the 7 spares that ECO 2 uses and the nets it changed in red, the macros in green](runs/release_2_1_small.png)
 
 ## Targets and results
 
-Figures are from run release-2.0 at commit 82355e0 ([record of release 2.0](runs/release_2_0.rst)),
-except for the CI row.
+Figures are from run release-2.1 at commit fbfd95a, on release 2.1's layout (ECO 2 on release 2.0)
+unless a row names release 2.0 ([record of release 2.1](runs/release_2_1.rst)), except for the CI
+row.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 30 passed, `lock`, `frozen`, `goals` and `record` among them (not applicable: antenna, rebuilt, levels, faults) | sign-off verdict under `--release` |
-| Interface kept from release 1.2 | ports, pin shapes, pin order and outline unchanged | 0 changes in each, against `signoff/release_1_2_pins.def` (written from run release-1.2's final database) | sign-off frozen |
-| Port-register clock arrival | mean within 5 ps of release 1.2's at SS, TT and FF | `core_clk` -1.5, +0.5, +2.5 ps; `apb_clk` -3.3, -2.3, -1.7 ps (373.6, 289.8, 242.6 and 73.5, 53.1, 41.5 ps) | sign-off clocks |
-| Spare cells | 30 to 40 clusters of the plan's mix; every cell within 30 um of a cluster; flops clocked and on chains; unused spares tied and unloaded | 37 clusters, 703 cells; worst 25.6 um; 74 of 74 flops clocked and on chains; 0 of 703 changed | `make check-spares` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release` for release 2.0 (`signoff/l1d.toml`) and for ECO 2 (`signoff/l1d_eco2.toml`), 30 passed each, `lock`, `frozen`, `goals` and `record` among them (not applicable: antenna, rebuilt, levels, faults) | sign-off verdicts under `--release` |
+| Interface kept from release 1.2 | ports, pin shapes, pin order and outline unchanged | 0 changes in each on release 2.0, against `signoff/release_1_2_pins.def` (written from run release-1.2's final database); ECO 2 keeps release 2.0's | sign-off frozen |
+| Metal-only change (ECO 2) | base layers, ports, pins, pin order, outline, placement and clock tree of release 2.0 kept; no cell added, removed, moved or resized; nets rerouted within twice the nets changed | 0 changes in each item; 0 cells added, removed, moved and resized; 20 nets rerouted (bound 38, 19 nets changed) | sign-off frozen and goals of `signoff/l1d_eco2.toml` |
+| `STATUS` bit 3 | as specified; the directed case fails on release 2.0's RTL | bench run with `test=store_buffer` passes on the patched RTL and at gate level, fails on release 2.0's; the layout's netlist proved equal to the patched RTL's | sign-off bench, gatesim, equiv and rtl |
+| Port-register clock arrival | mean within 5 ps of release 1.2's at SS, TT and FF | `core_clk` -1.5, +0.5, +2.5 ps; `apb_clk` -3.3, -2.3, -1.7 ps (373.6, 289.8, 242.6 and 73.5, 53.1, 41.5 ps, as release 2.0's) | sign-off clocks |
+| Spare cells | 30 to 40 clusters of the plan's mix; every cell within 30 um of a cluster; flops clocked and on chains; unused spares tied and unloaded; the used ones listed | 37 clusters, 703 cells; worst 25.6 um; 74 of 74 flops clocked and on chains; 7 used and listed (`build/eco2/spares_used.txt`), 0 of the other 696 changed | `make eco2-check-spares` |
 | Load-hit throughput | at least 108.8 GB/s | 108.81 GB/s | sign-off bench |
 | Load-hit latency | at most 5 cycles | 4 cycles | sign-off bench |
 | Full-line store rate | 1 per 3 cycles at depth 1 | 3.00 cycles a line | sign-off bench |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 100% lines, 98.8% branches; 30 of 30 and 20 of 20 | sign-off |
-| Cells | about 48,000 (estimate, locked ceiling 96,000) | 42,159 at synthesis, depth 1, of which 36,868 logic cells by sign-off's count (buffers and ties aside); 55,066 in the final netlist, the 703 spares among them (macros, taps and fill aside) | sign-off size; `make slvt-share` |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 100% lines, 98.8% branches; 30 of 30 and 20 of 20 (patched RTL) | sign-off |
+| Cells | about 48,000 (estimate, locked ceiling 96,000) | 41,209 at synthesis of the patched RTL, depth 1, of which 35,908 logic cells by sign-off's count (buffers and ties aside); 55,066 in the final netlist, the 703 spares among them (macros, taps and fill aside) | sign-off size; `make eco2-slvt-share` |
 | Die area (locked goal) | 37,180 to 37,190 um2 | 37,185 um2 | sign-off goals |
 | Register names to the final netlist | the rtl check passes | pass | sign-off |
-| Clock insertion at SS, all sinks | aim about 300 ps | 349.0 to 438.0 ps, mean 401.9 ps (routed) | `make clock-report` on the views' parasitics |
-| Port-register skew | within 58.8 ps of the mean, every corner | 28.0 ps at SS, 20.9 at TT, 17.1 at FF (0 of 5,057 over) | sign-off clocks |
+| Clock insertion at SS, all sinks | aim about 300 ps | 349.2 to 438.0 ps, mean 401.9 ps (routed) | `make eco2-clock-report` on the views' parasitics |
+| Port-register skew | within 58.8 ps of the mean, every corner | 28.0 ps at SS, 20.8 at TT, 17.0 at FF (0 of 5,057 over) | sign-off clocks |
 | Clock-pin slew at TT | at most 60 ps | 37.1 ps | sign-off clocks |
-| Hold delay cells | review row R28: 5,000 to 6,500 | 5,494 delay cells and 167 hold buffers, 5,661 in all (the spares' 74 delay cells aside) | final database (probe count) |
+| Hold delay cells | review row R28: 5,000 to 6,500 | 5,494 delay cells and 167 hold buffers, 5,661 in all (the spares' 74 delay cells aside), release 2.0's | final database (probe count) |
 | Global-route overflow | 0 | 0 | global-route stage |
-| Setup at SS with OCV, routed | 0 | met: +20.8 ps (output setup, `l2_req_data[237]`; +28.5 ps between registers); +106.5 ps at TT, +155.2 ps at FF | sign-off slack |
-| Hold at SS, TT and FF, routed | 0 | met: +16.1, +13.7 and +10.0 ps | sign-off slack |
+| Setup at SS with OCV, routed | 0 | met: +21.0 ps (output setup, `l2_req_data[237]`; +28.5 ps between registers); +104.8 ps at TT, +156.1 ps at FF; +560.1 ps at SS through ECO 2's spares | sign-off slack; ECO 2's judge step |
+| Hold at SS, TT and FF, routed | 0 | met: +16.0, +14.0 and +9.2 ps; +50.1 ps at FF through ECO 2's spares | sign-off slack; ECO 2's judge step |
 | Slew, capacitance, fanout | Liberty and SDC limits; a buffer at every port | met at every corner in both modes (worst slew 273.6 ps against 320 ps); every port buffered | sign-off electrical |
-| Static IR drop | at most 3% per rail (estimate) | 1.94% on VDD, 2.79% on VSS at 46.19 mW | sign-off ir |
+| Static IR drop | at most 3% per rail (estimate) | 1.94% on VDD, 2.79% on VSS at 46.20 mW | sign-off ir |
 | Gate-level bench, equivalence, crossings | pass | pass | sign-off |
 | Routing, DRC, LVS | clean | pass | sign-off |
-| SLVT share | at most 28% of cells | 5.0% SLVT (2,745 of 55,066 cells) | `make slvt-share` |
-| No shape on M8, M9, V7, V8 | none | none in GDS or DEF | `make check-layers` |
-| Scan shift through every chain | no wrong bit | 16 chains, 11,017 flops (74 spares), 0 wrong bits; `scan_out` gated low with `scan_en` low | `make scan-shift` |
-| Floorplan and chains | pass | pass | `make check-floorplan` |
-| Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on release 2.0's views, `spares.csv` among them | `make check-views` |
+| SLVT share | at most 28% of cells | 5.0% SLVT (2,745 of 55,066 cells) | `make eco2-slvt-share` |
+| No shape on M8, M9, V7, V8 | none | none in GDS or DEF | `make eco2-check-layers` |
+| Scan shift through every chain | no wrong bit | 16 chains, 11,017 flops (74 spares), 0 wrong bits; `scan_out` gated low with `scan_en` low | `make eco2-scan-shift` |
+| Floorplan and chains | pass | pass | `make eco2-check-floorplan` |
+| Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on release 2.1's views, `spares.csv` among them | `make eco2-check-views` |
 | CI (clean clone, empty HOME) | passes | 8 of 8 steps in 12 minutes | run ci-281164b (commit 281164b, which differs from the latest only in this row), `bash .ci/run` | `bash .ci/run` |
 
-The clock figures at TT and FF from `make clock-report` are in the
-[record of release 2.0](runs/release_2_0.rst).
+The clock figures at TT and FF from `make eco2-clock-report` are in the
+[record of release 2.1](runs/release_2_1.rst).
 
 Figures from the bench rest on the project's own models of the SRAM macros. Every figure on
 timing and power rests on abstract macros with a typical-only view and is an estimate.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the review table (R1 to R68, with the review of the
+Closed: the specification and interface, the review table (R1 to R71, with the review of the
 clock trees as R39 to R46, that of the power grid's feed-row bundles as R47 to R52, that of
-the port-register clock delay as R53, that of ECO 1 as R54 and that of release 2.0 and its spare
-plan as R56 to R68), the two Murphi models, the reference model, the RTL of every unit at full
+the port-register clock delay as R53, that of ECO 1 as R54, that of release 2.0 and its spare
+plan as R56 to R68 and that of ECO 2's specification as R69 to R71), the two Murphi models, the reference model, the RTL of every unit at full
 size, the self-checking bench with its throughput and latency figures and the directed cases of
 R10, R23, R37, R38 and R54, the sizing of `STORE_BUFFER_DEPTH`, the seven-layer kit set-up,
 constraints for both modes with `scan_en` timed in shift, the crossing list, the flow from
 synthesis to GDS with the scripted clock tree, the spare clusters, the routed ECO stage and the
-final flavor swaps, the hand-off views with their own check, the integration notes, and the
+final flavor swaps, ECO 2 as a metal-only stage from the spares (`make eco2`), the hand-off views with their own check, the integration notes, and the
 project's own checks (scan shift simulation, four-state simulation, SLVT share, floorplan, layer,
 spares and view checks), each seen to fail on a bad input. Every sign-off check is closed in run
-release-2.0, after trial t20a ([release 2.0 trial](runs/release_2_0_trial.rst)). The RTL is frozen
+release-2.1 for release 2.0 and for ECO 2, after trials t20a ([release 2.0
+trial](runs/release_2_0_trial.rst)) and t21a and t21b ([ECO 2 trials](runs/eco2_trial.rst)). The RTL is frozen
 at commit 9a7f6ad with two changes since: one that the [closure history](runs/closure_history.rst)
 lists with its reason, and ECO 1's `CLEAR_COUNTERS`, taken in for release 2.0 because release 1.2
-released it (review row R54). The block is placed flat as one level, so there is no hierarchy to
+released it (review row R54). ECO 2 changes the RTL only as a patch (`eco/`), applied to a copy
+by `make eco2-sources` and by CI. The block is placed flat as one level, so there is no hierarchy to
 time flat.
 
 Open:
 
-- The mean clock insertion at SS over all sinks is 401.9 ps in release 2.0 (`make
+- The mean clock insertion at SS over all sinks is 401.9 ps in releases 2.0 and 2.1 (`make
   clock-report`; 403.6 ps in release 1.2), against the aim of about 300 ps (closure-10 had
   479.7 ps). The tree's structure is unchanged since the fourth closure pass; release 2.0 only
   makes the trunk's second repeater SLVT to hold the port-register means to release 1.2's. Trials
@@ -104,8 +113,15 @@ Open:
   2^31 load hits, which no bench run reaches, and the bench may not reach into the design to load
   the counter (review row R55). The draw on release 2.0's RTL does not include it (20 of 20
   caught), but the same reasoning holds.
-- ECO 2 (`STATUS` bit 3, `STORE_BUFFER_EMPTY`, from the spares alone) is not made yet, so no
-  metal-only change has used the spares, and review row R68's questions on its recipe are open.
+- `ID` reads the same in every release, so software cannot tell release 2.1 from 2.0, whose bit 3
+  always reads 0 (review row R70). A new value would change logic in the APB domain beyond ECO 2.
+- The bench checks `STATUS` bit 3 at exact edges only for full-line stores without contention and
+  bounds it for partial stores. A `vrf_rsp_ready` stall, partial misses, beats waiting behind a
+  read and an APB reset during a read are not tested for the bit, and the specification's second
+  text for it was not reviewed again (R69).
+- ECO 2's detailed route moved one neighbor's wires, the `apb_clk` root net (20 nets rerouted for
+  19 changed). The sign-off's clock and slack checks passed on it, and nothing holds other wires in
+  place during an ECO's route.
 
 ## Using the repository
 
@@ -118,7 +134,7 @@ platform is read from `$FLOW_HOME/platforms/asap7` at build time.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: kit, `signoff run signoff/l1d.toml --only lock,design,bench,coverage,mutants`, the four-state simulation, ECO 2's patches applied to a copy with the same sign-off checks on `signoff/l1d_eco2.toml`, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the spares check on the placed database, each check with its bad twin |
-| `make signoff [SIGNOFF_FLAGS=--release]` | Rebuilds release 2.0 and ECO 2 from a clean checkout to GDS, runs `signoff run` on `signoff/l1d.toml` and `signoff/l1d_eco2.toml` (every check, both modes, all corners) and every own check on both layouts, and fails if any failed (about three and a quarter hours) |
+| `make signoff [SIGNOFF_FLAGS=--release]` | Rebuilds release 2.0 and ECO 2 from a clean checkout to GDS, runs `signoff run` on `signoff/l1d.toml` and `signoff/l1d_eco2.toml` (every check, both modes, all corners) and every own check on both layouts, and fails if any failed (2 h 30 min in run release-2.1) |
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
 | `make fourstate` | Icarus run in which no control output may be unknown after reset |
 | `make model` | Both Murphi models and their rule variants (about 12 minutes, outside CI) |
@@ -157,7 +173,13 @@ the [closure history](runs/closure_history.rst) ties those records together.
   cells, its interface and port-register clock means held to release 1.2's. Its run release-2.0
   ended SIGNOFF PASS under `--release` with every own check passed, and the release carries the
   views of that run, headed `commit 82355e0, run release-2.0`
-  ([record of release 2.0](runs/release_2_0.rst)). It is the hand-off.
+  ([record of release 2.0](runs/release_2_0.rst)).
+- Release 2.1 is commit fbfd95a: release 2.0 with ECO 2 (`STATUS` bit 3, `STORE_BUFFER_EMPTY`),
+  made from 7 spare cells and new wires on 20 nets of release 2.0's routed layout. Its run
+  release-2.1 rebuilt release 2.0 exactly and ended SIGNOFF PASS under `--release` for both, with
+  every own check passed on both layouts, and the release carries the ECO's views of that run
+  (`make eco2-views`), headed `commit fbfd95a, run release-2.1`
+  ([record of release 2.1](runs/release_2_1.rst)). It is the hand-off.
 
 Release 1.2 stays buildable from its own commit: `git checkout 3267247` in a clean clone, then
 `make signoff` rebuilds release 1.1 and ECO 1 to GDS and signs both off (`make eco1-views` then
