@@ -737,8 +737,9 @@ spare, free of dont_touch.
 ECO 2 (release 2.1, `Store-buffer status`_) adds the term that sets ``STATUS`` bit 3 to the
 snapshot register's existing data input, which reads 0 there for ``STATUS``. The term is the
 product of the snapshot's load condition, the ``STATUS`` field select and the entry's inverted live
-bit, which the entry's flop drives at its ``QN`` pin. In run release-2.1 it takes 7 spares and no flop, so the bit
-passes no register on its way and is sampled in the snapshot cycle with every other field. The OR
+bit, which the entry's flop drives at its ``QN`` pin. In run release-2.1 it takes 7 spares and no
+flop, so the bit passes no register on its way and is sampled in the snapshot cycle with every
+other field. The OR
 gate, NAND2 and NOR2 stand in cluster 01 beside the snapshot register, the AND2 in cluster 04, and
 three BUFx4 of clusters 15, 09 and 06 carry the live bit about 220 um (Manhattan) from the control
 column across three macro columns. The first buffer stands beside the entry's flop, so the flop's

@@ -63,7 +63,7 @@ row.
 | Scan shift through every chain | no wrong bit | 16 chains, 11,017 flops (74 spares), 0 wrong bits; `scan_out` gated low with `scan_en` low | `make eco2-scan-shift` |
 | Floorplan and chains | pass | pass | `make eco2-check-floorplan` |
 | Views against the layout | LEF equals DEF; Liberty within the derived tolerance | pass on release 2.1's views, `spares.csv` among them | `make eco2-check-views` |
-| CI (clean clone, empty HOME) | passes | 8 of 8 steps in 12 minutes | run ci-281164b (commit 281164b, which differs from the latest only in this row), `bash .ci/run` | `bash .ci/run` |
+| CI (clean clone, empty HOME) | passes | 10 of 10 steps in 9 minutes, ECO 2's patches and their sign-off checks among them | run ci-9de4528 (commit 9de4528, which differs from the latest only in this row and a line break in the specification), `bash .ci/run` |
 
 The clock figures at TT and FF from `make eco2-clock-report` are in the
 [record of release 2.1](runs/release_2_1.rst).
