@@ -505,9 +505,9 @@ test or run that covers it.
      - medium
      - The specification and the interface give the rule once each: the counter of a load counted
        in the clear's cycle restarts at 1 and the other at 0, at most one load is counted a cycle,
-       both clears come in the cycle after the capture and no later than the invalidate slot, and
-       the counters count since the last core reset or clear. The APB reset's own need is given as
-       about 37 ns in ``func``, within the specified 50 ns. A write cut short by a reset may have
+       both clears come in the cycle after the snapshot cycle and no later than the invalidate slot,
+       and the counters count since the last core reset or clear. The APB reset's own need is given
+       as about 37 ns in ``func``, within the specified 50 ns. A write cut short by a reset may have
        carried out its clears without its ``INVALIDATE``. An APB access phase that outlasts an APB
        reset is still not described.
      - Bench run test=apb on the patched copy (``make eco1-bench``): a clear swept over 18 offsets

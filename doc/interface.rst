@@ -31,7 +31,7 @@ Port             Dir  Width  Description
 ===============  ===  =====  ==================================================================
 ``core_clk``     in   1      Core clock, 850 MHz in functional mode, 100 MHz in scan shift.
 ``core_rst_n``   in   1      Core reset, active low, asynchronous to ``core_clk``.
-``apb_clk``      in   1      APB clock, 100 MHz, asynchronous to ``core_clk``.
+``apb_clk``      in   1      APB clock, 100 MHz, asynchronous to ``core_clk``. May stop between APB transfers once the APB domain has left reset.
 ``apb_rst_n``    in   1      APB reset, active low, asynchronous to ``apb_clk``.
 ``scan_en``      in   1      Scan shift enable. Hold at 0 in functional operation.
 ``scan_in``      in   16     Scan chain inputs. Chain 15 is clocked by ``apb_clk``.
@@ -166,7 +166,9 @@ miss still returns its data to its load.
 
 With ``STORE_BUFFER_DEPTH`` of 1 the block accepts back-to-back full-line stores at one every three
 cycles. With 2 or more it accepts one every two cycles, the rate of the L2 link, when the L2 returns
-each request credit in the cycle after its beat.
+each request credit in the cycle after its beat, for stores to different lines. A store to the line
+of a store still in the store buffer waits for it, so full-line stores to one line run at about one
+every three cycles.
 
 L2 requests leave in the order in which their requests entered the pipeline. Requests enter the
 pipeline in the order that they were accepted, so L2 requests follow the LSU's order.
@@ -181,8 +183,8 @@ and a fill requested before the acquire returns its data to its load without ins
 
 A release holds every request accepted after it until every store accepted before it has been
 acknowledged by the L2. This holds for both scopes, because a reader in the same agent may
-synchronize at system scope. A release does not wait for earlier loads, since the LSU waits for a
-load's data before it sends a release.
+synchronize at system scope. A release does not wait for earlier loads, since the issuing wave
+waits for its own loads' data before it sends a release.
 
 The block counts stores in two 10-bit counters. The agent counter counts every store that has
 entered the pipeline and is not yet acknowledged, and it alone gates releases. The system counter
@@ -239,8 +241,9 @@ cycles after it leaves reset.
 * The L2 sends one fill beat for each half of the line that holds an asked sector, half 0 first. It
   sends the beats of one fill in order and without another fill's beat between them. A beat
   carries both sectors of its half, and only the asked sectors are used.
-* The L2 keeps the order of requests to one line. It sends one acknowledgment for each store after
-  its last beat, one acknowledgment a cycle at most.
+* The L2 keeps the order of requests to one line. Its fills and acknowledgments may come in any
+  order, also for one line. It sends one acknowledgment for each store after its last beat, one
+  acknowledgment a cycle at most.
 * While ``l2_link_up`` is low, the L2 sends nothing to this unit, drops every fill and
   acknowledgment that it holds for it, and zeroes both the request credits that it may return and
   the fill credits that it holds. It discards every response to a request that it received before
@@ -252,10 +255,10 @@ Registers
 
 Registers are 32 bits wide, addressed on ``apb_paddr``. An access to any other address completes
 with ``apb_pslverr``. APB-domain registers complete in the access cycle. A core-domain register is
-read by a snapshot that crosses to the core and back, so its read has wait states. A read or a
-command write that needs the core while the core domain is in reset completes with
-``apb_pslverr`` and has no effect. A write to a read-only register completes without error and has
-no effect.
+read by a snapshot that crosses to the core and back, so its read has wait states. Every
+``COMMAND`` write needs the core, also one with no bit set. A read or a command write that needs
+the core while the core domain is in reset completes with ``apb_pslverr`` and has no effect. A
+write to a read-only register completes without error and has no effect.
 
 ========  =================  ======  =======  ===========================================================
 Address   Name               Domain  Access   Fields
@@ -273,9 +276,9 @@ Bits that the table does not list read 0. A read of ``STATUS``, ``PARITY_LOG``, 
 ``LOAD_MISSES`` returns every field as it stood in one core cycle, the snapshot cycle, which ends
 3 to 4 core cycles after the APB side raises its request.
 
-``STORE_BUFFER_EMPTY`` reads 0 while any store-buffer entry holds a store (the block has one entry).
-A store with a non-empty byte mask holds its entry from its accept until its last write beat has
-gone out on ``l2_req_*`` and its write into the cache is done. A store with an empty mask holds
+``STORE_BUFFER_EMPTY`` reads 0 while any store-buffer entry holds a store (the block has one
+entry). A store with a non-empty byte mask holds its entry from its accept until its last write
+beat is on ``l2_req_*`` and its write into the cache is done. A store with an empty mask holds
 none. The bit reads 1 after a core reset. Because the sampled cycle is known only to within the
 synchronizer's uncertainty, a store accepted or retiring near the read can show either way. Bit 3
 does not show loads, misses or fills in flight, and stores whose beats have left are counted by the
@@ -294,8 +297,8 @@ before it completes. Both clears take effect in the same cycle, no later than th
 slot. Before release 1.2, bit 2 is ignored.
 
 ``CTRL`` reaches the core through two-flop synchronizers of static bits. Change it only while no
-load is in flight if you need a sharp boundary, since the core sees a new value 2 to 3 cycles
-after the write.
+load is in flight if you need a sharp boundary. ``CTRL`` is loaded at the ``apb_clk`` edge that
+ends the setup phase, and the core sees the new value 2 to 3 core cycles after that edge.
 
 Resets
 ------
@@ -307,8 +310,8 @@ logic is reset from the third, so no request is accepted into logic that is ente
 ======================  =========================================================================
 Event                   Effect
 ======================  =========================================================================
-``core_rst_n`` low      The cache, queues, store buffer, miss registers, counters and L2 link state clear. Lines are invalid afterwards. ``lsu_req_ready``, ``vrf_rsp_valid``, ``l2_req_valid``, ``l2_fill_credit`` and ``l2_link_up`` are low. ``CTRL`` keeps its value. A core-register access in flight completes with ``apb_pslverr``, unless its acknowledge reached the APB side first.
-``apb_rst_n`` low       ``CTRL`` returns to 0 and the core sees 0 within 3 core cycles of the synchronized APB reset. Cache contents and core traffic are not touched. A command or snapshot in flight is dropped on both sides. ``apb_pready`` is low and ``apb_pslverr`` is low. An access whose setup phase falls in the reset completes once the logic leaves reset.
+``core_rst_n`` low      The cache, queues, store buffer, miss registers, counters, ``ACK_ERROR``, the parity log and L2 link state clear. Lines are invalid afterwards. ``lsu_req_ready``, ``vrf_rsp_valid``, ``l2_req_valid``, ``l2_fill_credit`` and ``l2_link_up`` are low. ``CTRL`` keeps its value. A core-register access in flight completes with ``apb_pslverr``, unless its acknowledge reached the APB side first.
+``apb_rst_n`` low       ``CTRL`` returns to 0 at the first ``apb_clk`` edge at which the synchronized APB reset is asserted, and the core sees 0 within 3 core cycles of that edge. Cache contents and core traffic are not touched. A command or snapshot in flight is dropped on both sides. ``apb_pready`` is low and ``apb_pslverr`` is low. An access whose setup phase falls in the reset completes once the logic leaves reset.
 Both low                Both of the above.
 ======================  =========================================================================
 

@@ -173,15 +173,16 @@ leaves the pseudo-LRU bits unchanged and uses no miss register, way or L2 reques
 
 Any other load is a miss. It takes a miss register and asks the L2 for every sector it touches, and
 its whole return comes from the fill. A load whose tag matches a way with good parity but misses a
-sector fetches into that way, with no victim choice and no tag write. On a tag miss the load chooses
-a victim way, sets the new class and clears that way's valid bits at edge 2. Its tag is registered
-at edge 2 and written into the tag macro at edge 3, so the victim choice does not have to reach the
-macro's write pins in the same cycle. The victim is, in this order, a way with a parity error in
-this lookup, the lowest-numbered way with no valid sector, or the way that the pseudo-LRU tree
-points to. Pending ways are left out of all three choices (rule 6 below). The tree is followed from
-its root, and at each node a branch with no eligible way is passed over for the other. A load hit
-and a miss that takes a way set the set's tree bits to point away from the way used. Stores,
-return-only misses and loads with an empty mask leave them unchanged.
+sector fetches into that way, with no victim choice and no tag write. On a tag miss the load
+chooses a victim way, sets the new class and clears that way's valid bits at edge 2. Its tag is
+registered at edge 2 and written into the tag macro at edge 3, so the victim choice does not have
+to reach the macro's write pins in the same cycle. The victim is, in this order, a way with a
+parity error in this lookup, the lowest-numbered way with no valid sector, or the way that the
+pseudo-LRU tree points to. Pending ways are left out of all three choices (rule 6 below). The root
+chooses between ways 0 and 1 and ways 2 and 3, and each lower bit between the two ways of its pair.
+The tree is followed from its root, and at each node a branch with no eligible way is passed over
+for the other. A load hit and a miss that takes a way set the set's tree bits to point away from
+the way used. Stores, return-only misses and loads with an empty mask leave them unchanged.
 
 Parity is checked only on ways with a valid sector. Any parity error makes a load miss. If another
 way still matches with good parity, the miss fetches into that way, and otherwise the faulty way
@@ -197,7 +198,8 @@ at the core clock edge that ends its one-cycle pulse (``command_clear_counters``
 leaves the data stage in a cycle. A load that leaves it in the pulse's cycle is counted after the
 clear, so its counter restarts at 1 and the other at 0. Loads that left the data stage in earlier
 cycles are cleared, and later loads count from there. A parity error in the cycle of a
-``CLEAR_ERRORS`` pulse is logged after that clear in the same way.
+``CLEAR_ERRORS`` pulse is logged after that clear in the same way, and an acknowledgment error in
+the cycle of a ``CLEAR_ERRORS`` pulse is flagged after that clear.
 
 A miss that finds allocation off (``CTRL.NO_ALLOCATE``), another miss register already fetching
 its line, or every way of its set pending, becomes return-only. Its fill returns the data and
@@ -258,9 +260,10 @@ full sectors are written at edge 3, so the entry is last read at edge 3.
 * With one entry, the next store can be accepted at edge 3 at the earliest, so back-to-back
   full-line stores run at one every three cycles. ``lsu_req_ready`` is registered, so it must be
   raised one edge early (see *Design review of the L1 data cache*, R19). It is raised early only
-  when the entry will certainly retire at the next edge: every sector that the store touches is
-  fully masked, no stall holds the write edge, and the last beat is going out. A partial store or a
-  stall therefore costs cycles.
+  when the entry will certainly retire at the next edge: its cache work ends at the coming
+  data-stage edge (its own slot's when every sector that it touches is fully masked, else its
+  store-update slot's), no stall holds that edge, and the last beat is going out. A partial store
+  or a stall therefore costs cycles.
 * With two or more entries, a store can be accepted while the previous one drains, and the link
   becomes the limit. It carries one beat per cycle and a full-line store needs two, so stores run
   at one every two cycles when the L2 returns each request credit in the cycle after its beat. At
@@ -406,24 +409,23 @@ Each reset                    both            Three-flop synchronizer in its own
 APB handshake
 ~~~~~~~~~~~~~
 
-The APB side holds the request level and the core side the acknowledge level. The request word is
-a read or command flag and a three-bit field (two bits before release 1.2). The field's lower two
+The APB side holds the request level and the core side the acknowledge level. The request word is a
+read or command flag and a three-bit field (two bits before release 1.2). The field's lower two
 bits name the register for a read, and all three carry the command bits for a write. The word is
 loaded at the setup edge, one APB cycle before the request rises, and it has no reset, so a reset
-never changes it while the core may sample it. When the core sees the request it captures the
-word, takes a snapshot of the addressed status word and raises the acknowledge. The snapshot cycle
-is the core cycle after the capture edge, the edge at which the core takes the request word. Every
-field of the snapshot shows the block's state in that cycle. The snapshot register loads at the edge
-that ends it, the acknowledge rises at the same edge, and the snapshot holds until the next read's
-snapshot edge. ``CLEAR_ERRORS``
-and ``CLEAR_COUNTERS`` are one-cycle pulses in the cycle after the capture. For ``INVALIDATE`` the
-core holds ``command_invalidate`` from that cycle until the request stage issues the invalidate
-slot (``command_taken``), and only then raises the acknowledge. A write with several command bits
-set carries them all out in one handshake. Its clear pulses come together, no later than the
-invalidate slot, so loads that leave the data stage between the clear and the invalidate slot are
-counted. The APB side completes the access when it sees the acknowledge and lowers the request,
-the core lowers the acknowledge once the request has fallen, and a new request rises only after
-the acknowledge has fallen.
+never changes it while the core may sample it. When the core sees the request it captures the word,
+takes a snapshot of the addressed status word and raises the acknowledge. The snapshot cycle is the
+core cycle after the capture edge, the edge at which the core takes the request word. Every field
+of the snapshot shows the block's state in that cycle. The snapshot register loads at the edge that
+ends it, the acknowledge rises at the same edge, and the snapshot holds until the next read's
+snapshot edge. ``CLEAR_ERRORS`` and ``CLEAR_COUNTERS`` are one-cycle pulses in the cycle after the
+snapshot cycle. For ``INVALIDATE`` the core holds ``command_invalidate`` from that cycle until the
+request stage issues the invalidate slot (``command_taken``), and only then raises the acknowledge.
+A write with several command bits set carries them all out in one handshake. Its clear pulses come
+together, no later than the invalidate slot, so loads that leave the data stage between the clear
+and the invalidate slot are counted. The APB side completes the access when it sees the acknowledge
+and lowers the request, the core lowers the acknowledge once the request has fallen, and a new
+request rises only after the acknowledge has fallen.
 
 The handshake returns to zero rather than toggling. A reset sets a toggle to 0, which looks like a
 finished transfer whenever the pending toggle value is 0. A level that returns to zero can only be
@@ -439,12 +441,22 @@ both halves.
    * - ``ID``, ``CTRL`` or ``COMMAND`` read, ``CTRL`` write, write to a read-only register,
        unmapped address, core-register access refused during a core reset
      - 0
-   * - Core-register read, ``CLEAR_ERRORS`` or ``CLEAR_COUNTERS`` write, ``func`` clocks
+   * - Core-register read, ``CLEAR_ERRORS`` or ``CLEAR_COUNTERS`` write, ``COMMAND`` write with
+       no bit set, ``func`` clocks
      - Exactly 4 (6 APB cycles with the setup phase)
-   * - Core-register read, ``CLEAR_ERRORS`` or ``CLEAR_COUNTERS`` write, both clocks at 100 MHz
-     - 9 in simulation, about 14 at worst
+   * - Core-register read, ``CLEAR_ERRORS`` or ``CLEAR_COUNTERS`` write, ``COMMAND`` write with
+       no bit set, both clocks at 100 MHz
+     - 7 to 11 in simulation, at most 13
    * - ``INVALIDATE`` write
      - As ``CLEAR_ERRORS``, plus the wait for the invalidate slot
+
+Each two-flop synchronizer passes a level change at the second or third edge of its clock after
+the change. With both clocks at 100 MHz a handshake takes 7 wait states when the acknowledge of the
+access before has already fallen on the APB side, and one more for each of its two crossings that
+takes three edges. Right after another core access the request rises only once that access's
+acknowledge has fallen, which takes two more cycles and two more crossings, so the worst case is
+7 + 2 + 4 = 13. In ``func`` the core answers within 6 ns of the request's edge, well clear of the
+next ``apb_clk`` edge, so the count there is exact.
 
 Resets
 ~~~~~~
@@ -467,22 +479,22 @@ No port accepts a transfer while the logic behind it is in reset. ``lsu_req_read
 ``l2_link_up`` is low, and ``apb_pready`` stays low during an APB reset.
 
 A core reset alone clears the cache, the queues, the store buffer, the miss registers, the
-counters and the link state, and every line is invalid afterwards. ``l2_link_up`` falls and the L2
-follows its contract. ``CTRL`` keeps its value. The APB side sees the core reset through its
-synchronizer about 3 APB cycles late. Both halves of every handshake are cleared, and a
-core-register access in flight completes with ``apb_pslverr`` unless its acknowledge reached the
-APB side first. Once the logic leaves reset, ``lsu_req_ready`` stays low for 3 more cycles while
-the configuration synchronizers refill. In simulation it rose 7 cycles after ``core_rst_n`` rose,
-within the 8 cycles that *Interface of the L1 data cache* gives.
+counters, ``ACK_ERROR``, the parity log and the link state, and every line is invalid afterwards.
+``l2_link_up`` falls and the L2 follows its contract. ``CTRL`` keeps its value. The APB side sees
+the core reset through its synchronizer about 3 APB cycles late. Both halves of every handshake are
+cleared, and a core-register access in flight completes with ``apb_pslverr`` unless its acknowledge
+reached the APB side first. Once the logic leaves reset, ``lsu_req_ready`` stays low for 3 more
+cycles while the configuration synchronizers refill. In simulation it rose 7 cycles after
+``core_rst_n`` rose, within the 8 cycles that *Interface of the L1 data cache* gives.
 
-An APB reset alone returns ``CTRL`` to 0, which the core sees within 3 core cycles of the
-synchronized APB reset. Both halves of every handshake are cleared, so a command or snapshot in
-flight is dropped and none is created. The cache and the core's traffic are not touched. An APB
-access whose setup phase falls inside the APB reset, up to the third ``apb_clk`` edge after
-``apb_rst_n`` rises, is taken once the logic leaves reset and completes then. A ``COMMAND`` read
-returns 0 without error, even during a core reset, and a write to a read-only register completes
-without error and has no effect. The port values during each reset are listed in *Interface of
-the L1 data cache*, section Resets.
+An APB reset alone returns ``CTRL`` to 0 at the first ``apb_clk`` edge at which the synchronized
+APB reset is asserted, and the core sees 0 within 3 core cycles of that edge. Both halves of every
+handshake are cleared, so a command or snapshot in flight is dropped and none is created. The cache
+and the core's traffic are not touched. An APB access whose setup phase falls inside the APB reset,
+up to the third ``apb_clk`` edge after ``apb_rst_n`` rises, is taken once the logic leaves reset
+and completes then. A ``COMMAND`` read returns 0 without error, even during a core reset, and a
+write to a read-only register completes without error and has no effect. The port values during
+each reset are listed in *Interface of the L1 data cache*, section Resets.
 
 Each reset must stay low for at least 8 ``core_clk`` cycles and 5 ``apb_clk`` cycles, whichever is
 longer. That is 50 ns in ``func`` (5 x 10 ns is longer than 8 x 1.176 ns) and 80 ns in ``shift``
