@@ -9,13 +9,22 @@ read_constraints
 
 # Hold the port registers' mean clock arrival to release 1.2's
 # A top that integrated release 1.2 is balanced to its mean clock arrival at the port registers,
-# which must stay within 5 ps at SS, TT and FF. The tree's loads change with every placement
-# (trial t30b read this mean 7 ps earlier at SS than release 2.1 before this stage, trial t30c 11
-# ps later), so each of the trunk's two repeaters is made LVT, RVT or SLVT, whichever pair brings
-# the mean nearest the targets. The targets are release 2.1's means on its own parasitics here, 401.6
-# ps late at SS and 224.8 ps early at FF, moved by its sign-off's distance from release 1.2's
-# (-1.5 ps at SS, +2.5 ps at FF). A swap keeps the cell's wires and moves every core_clk sink
-# alike, so paths inside the clock keep their slack.
+# which must stay within 5 ps at SS, TT and FF. The tree's loads change with every placement, so
+# the stage trims the tree above the column taps by flavors. The targets are release 2.1's means
+# on its own parasitics here, 401.6 ps late at SS and 224.8 ps early at FF, moved by its
+# sign-off's distance from release 1.2's (-1.5 ps at SS, +2.5 ps at FF). Every knob sits above
+# the column taps, so it moves every core_clk sink, macros and registers, alike, and paths inside
+# the clock keep their slack.
+#
+# A flavor moves a cell's delay about 2.5 times as much at SS as at FF for RVT and about 5 times
+# for SLVT, so one cell's flavor leaves an error that is late at SS and early at FF, or the
+# reverse (trial t30f: the best pair of the two trunk repeaters 4.8 ps late at SS and 3.5 ps early
+# at FF). Mixing slower and faster flavors on several cells reaches points between. The knobs are
+# the two trunk repeaters and the two delay repeaters (LVT, RVT or SLVT each), and each H-tree
+# level as a whole (LVT or SLVT; a faster cell there keeps the taps' slew). Each knob's effect is
+# measured alone, the sums of the effects rank every combination, and the best few of that ranking
+# are measured and the nearest kept; among combinations within 0.2 ps of it, the one with the
+# fewest cells away from LVT.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 set late_target 403.1
 set early_target 222.3
@@ -41,29 +50,124 @@ proc port_means {} {
   return [list [expr {$late / $count}] [expr {$early / $count}]]
 }
 
-foreach repeater {clock_trunk_0 clock_trunk_1} {
+proc target_distance {late early} {
+  return [expr {max(abs($late - $::late_target), abs($early - $::early_target))}]
+}
+
+# The knobs: a name, its cells (all LVT after the tree) and the flavors it may take
+set knobs {}
+foreach repeater {clock_trunk_0 clock_trunk_1 clock_trunk_delay_0 clock_trunk_delay_1} {
   if {[[ord::get_db_block] findInst $repeater] eq "NULL"} {
     error "swap: no $repeater on the core_clk trunk"
   }
+  lappend knobs [list $repeater [list $repeater] {L R SL}]
 }
-set best ""
-foreach first {L R SL} {
-  foreach second {L R SL} {
-    replace_cell clock_trunk_0 BUFx16f_ASAP7_75t_$first
-    replace_cell clock_trunk_1 BUFx16f_ASAP7_75t_$second
-    lassign [port_means] late early
-    set distance [expr {max(abs($late - $late_target), abs($early - $early_target))}]
-    puts [format "swap: trunk repeaters %s and %s: port-register mean %.1f ps late at SS, %.1f ps early at FF, %.1f ps from the targets" \
-      $first $second $late $early $distance]
-    if {$best eq "" || $distance < [lindex $best 2]} {
-      set best [list $first $second $distance]
+set levels {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clock_tree_([ew]*)$} [$inst getName] -> path]} {
+    dict lappend levels [string length $path] [$inst getName]
+  }
+}
+if {[dict size $levels] != 5} {
+  error "swap: the H-tree has [dict size $levels] levels, not 5"
+}
+foreach depth [lsort -integer [dict keys $levels]] {
+  lappend knobs [list "H-tree level [expr {$depth + 1}]" [dict get $levels $depth] {L SL}]
+}
+foreach knob $knobs {
+  foreach cell [lindex $knob 1] {
+    set master [get_property [get_cells $cell] ref_name]
+    if {![regexp {^(BUFx1[26]f_ASAP7_75t_)L$} $master]} {
+      error "swap: $cell is $master, not an LVT trunk or branch buffer"
     }
   }
 }
-lassign $best first second distance
-replace_cell clock_trunk_0 BUFx16f_ASAP7_75t_$first
-replace_cell clock_trunk_1 BUFx16f_ASAP7_75t_$second
-puts [format "swap: trunk repeaters %s and %s kept, %.1f ps from the targets" $first $second $distance]
+
+proc set_knob {knob flavor} {
+  foreach cell [lindex $knob 1] {
+    regexp {^(.*_ASAP7_75t_)} [get_property [get_cells $cell] ref_name] -> base
+    replace_cell $cell $base$flavor
+  }
+}
+
+proc set_choice {choice} {
+  foreach knob $::knobs flavor $choice {
+    set_knob $knob $flavor
+  }
+}
+
+proc choice_cells {choice} {
+  set count 0
+  foreach knob $::knobs flavor $choice {
+    if {$flavor ne "L"} {
+      incr count [llength [lindex $knob 1]]
+    }
+  }
+  return $count
+}
+
+# Each knob alone
+lassign [port_means] base_late base_early
+puts [format "swap: tree all LVT: port-register mean %.1f ps late at SS, %.1f ps early at FF, %.1f ps from the targets" \
+  $base_late $base_early [target_distance $base_late $base_early]]
+set effects {}
+foreach knob $knobs {
+  set name [lindex $knob 0]
+  dict set effects $name L {0.0 0.0}
+  foreach flavor [lrange [lindex $knob 2] 1 end] {
+    set_knob $knob $flavor
+    lassign [port_means] late early
+    dict set effects $name $flavor [list [expr {$late - $base_late}] [expr {$early - $base_early}]]
+    puts [format "swap: %-20s %-2s moves the mean %+.1f ps at SS, %+.1f ps at FF" $name $flavor \
+      [expr {$late - $base_late}] [expr {$early - $base_early}]]
+    set_knob $knob L
+  }
+}
+
+# Rank every combination by the sum of its knobs' effects
+set ranked {}
+proc rank {index choice late early} {
+  if {$index == [llength $::knobs]} {
+    lappend ::ranked [list [target_distance $late $early] [choice_cells $choice] $choice]
+    return
+  }
+  set knob [lindex $::knobs $index]
+  foreach flavor [lindex $knob 2] {
+    lassign [dict get $::effects [lindex $knob 0] $flavor] d_late d_early
+    rank [expr {$index + 1}] [concat $choice $flavor] [expr {$late + $d_late}] [expr {$early + $d_early}]
+  }
+}
+rank 0 {} $base_late $base_early
+set ranked [lsort -real -index 0 $ranked]
+puts "swap: [llength $ranked] combinations ranked by the sum of their knobs' effects"
+
+# Measure the best eight and keep the nearest, then the one with the fewest cells changed
+set measured {}
+foreach entry [lrange $ranked 0 7] {
+  lassign $entry predicted cells choice
+  set_choice $choice
+  lassign [port_means] late early
+  set distance [target_distance $late $early]
+  lappend measured [list $distance $cells $choice]
+  puts [format "swap: %s (%d cells changed): %.1f ps late at SS, %.1f ps early at FF, %.1f ps from the targets (%.1f ps predicted)" \
+    $choice $cells $late $early $distance $predicted]
+}
+set measured [lsort -real -index 0 $measured]
+set nearest [lindex $measured 0 0]
+set best [lindex $measured 0]
+foreach entry $measured {
+  if {[lindex $entry 0] <= $nearest + 0.2 && [lindex $entry 1] < [lindex $best 1]} {
+    set best $entry
+  }
+}
+lassign $best distance cells choice
+set_choice $choice
+lassign [port_means] late early
+foreach knob $knobs flavor $choice {
+  puts [format "swap: kept %-20s %s" [lindex $knob 0] $flavor]
+}
+puts [format "swap: tree trimmed, %d cells changed: %.1f ps late at SS, %.1f ps early at FF, %.1f ps from the targets" \
+  $cells $late $early [target_distance $late $early]]
 
 # Swap the cells of paths under the margin to a faster flavor, RVT to LVT first
 # Each round of the routed ECO stage routes the nets it changes, and those routes can move a path
