@@ -273,7 +273,8 @@ test or run that covers it.
        1,571. Its trials end with 4,490 to 4,906 delay cells, below the old range, so the range
        for release 3.0 is derived again from t30b's split: about 400 on macro inputs, 2,800 on
        register inputs and 1,600 on scan inputs, 4,100 to 5,500 with 15% either way (record of
-       the release 3.0 trials).
+       the release 3.0 trials). Run release-3.0 ends with 4,585 delay cells and 267 hold buffers
+       (4,852), within that range. Met.
    * - R29
      - A period of exactly 1000/0.85 ps (1176.47 ps) fails the specified 1.1764 ns.
      - minor
@@ -754,13 +755,17 @@ test or run that covers it.
        SS, TT and FF).
      - serious
      - Each trial measures the means after the tree and on the routed layout. The last stage
-       makes the trunk's repeaters SLVT, none, one or both, whichever lands nearest targets taken
-       from release 2.1 (commit 23b2ad3).
-     - Trials t30b to t30e (record of the release 3.0 trials). Open: on t30d the best choice stays
-       8.6 ps late at FF, since the upper tree's wires carry more coupling there than in t30b, and
-       with a spacing rule on them (t30e) the tree comes out about 40 ps early. With two more
-       trunk repeaters as a designed delay (t30f) the detailed route reads 4.8 ps from the
-       targets, not yet signed off.
+       trims the tree's flavors to land nearest targets taken from release 2.1 (commits 23b2ad3
+       and 1fea614).
+     - Trials t30b to t30g (record of the release 3.0 trials). On t30d the best choice stayed
+       8.6 ps late at FF, since the upper tree's wires carried more coupling there than in t30b,
+       and with a spacing rule on them (t30e) the tree came out about 40 ps early. Two more trunk
+       repeaters as a designed delay (t30f) brought the best pair of trunk flavors to 4.8 ps from
+       the targets. From commit 1fea614 the last stage trims by flavors on nine knobs above the
+       column taps (trunk, delay repeaters and H-tree levels), since one cell's flavor moves SS
+       2.5 to 6.6 times as much as FF. Run release-3.0: the stage lands 1.7 ps from the targets,
+       and sign-off's clocks check reads ``core_clk`` +0.7, -0.8 and -1.2 ps and ``apb_clk``
+       +0.4, +0.2 and +0.2 ps from release 1.2's means at SS, TT and FF. Met.
    * - R79
      - The macros' earlier clock came without the time it takes from the paths into the macros and
        the macro gates' enables at SS, or from hold on the macros' outputs at FF, and an AND on the

@@ -8,17 +8,18 @@ load-store unit (LSU) on its south edge and the vector register file (VRF) on it
 L2 link enters on the east short edge, and APB, clocks, resets and scan on the west short edge.
 Every port and register is described in *Interface of the L1 data cache*.
 
-This page describes release 2.1: release 2.0 (commit 82355e0) with ECO 2, a metal-only change that
-adds ``STATUS`` bit 3 (``STORE_BUFFER_EMPTY``) from the layout's spare cells. Release 2.0 is a new
-all-layer base whose RTL holds ``COMMAND`` bit 2 (``CLEAR_COUNTERS``, released in 1.2 as ECO 1)
-and whose layout carries spare cells for such fixes. Run release-2.1 rebuilt release 2.0, made ECO
-2 on its routed database and signed both off (SIGNOFF PASS under ``--release``), and every figure on
-this page comes from that run and from release 2.1's layout unless it names another. ECO 2 adds,
-removes, moves and resizes no cell and keeps fill, so release 2.1 differs from release 2.0 in the
-metal and via layers alone. Its outline, pins, pin order and power grid equal release 2.0's and
-1.2's, and the mean clock arrival at its port registers lies within 5 ps of release 1.2's at every
-corner, so a top that integrated release 1.2 or 2.0 takes release 2.1's views without moving a wire
-or rebalancing its registers.
+This page describes release 3.0, a new all-layer base of the block that lowers its power. Its RTL
+holds ``STATUS`` bit 3 (``STORE_BUFFER_EMPTY``), which release 2.1 added as ECO 2 on spare cells.
+The RTL also puts the request-queue entries and miss-register fields behind their own clock gates
+and selects fill data per tile. The clock tree groups up to 28 sinks within 28 um behind each
+clock-gate copy or leaf buffer and hangs the macros' clock gates on the column taps. The
+``apb_clk`` registers are held at the west edge. The trunk and H-tree nets carry a spacing rule,
+two delay repeaters stand beside the first trunk repeater, and the flow's last stage trims the tree
+by flavors (see `Clocks`_). Every figure on this page comes from run release-3.0 and from release
+3.0's layout unless it names another. The ports, pins, pin order, outline and power grid equal
+those of releases 1.2, 2.0 and 2.1, and the mean clock arrival at the port registers lies within
+5 ps of release 1.2's at every corner, so a top that integrated release 1.2, 2.0 or 2.1 takes
+release 3.0's views without moving a wire or rebalancing its registers.
 
 Outline and neighbors
 ---------------------
@@ -81,42 +82,45 @@ Clocks
 
 ``core_clk`` runs at 850 MHz (1176.4 ps in the constraints) and ``apb_clk`` at 100 MHz,
 asynchronous to it. In scan shift both run at 100 MHz. The LSU, VRF and L2 ports are all in
-``core_clk``. The block's trees start at its clock pins. The clock report of run release-2.1 on
-release 2.1's layout (``make eco2-clock-report``) gives their latency from the clock pin to every clock sink (registers and
-macro clock pins), over 10,975 sinks of ``core_clk`` and 52 of ``apb_clk``. It times the
-views' parasitics with no driver on the clock pin.
+``core_clk``. The block's trees start at its clock pins. The clock report of run release-3.0
+(``make clock-report``) gives their latency from the clock pin to every clock sink (registers and
+macro clock pins), over 10,956 sinks of ``core_clk`` and 52 of ``apb_clk``. It times the views'
+parasitics with no driver on the clock pin.
 
 =======  ======  ======  =====  ======  ======  =====
 Clock    ``core_clk`` (ps)      ``apb_clk`` (ps)
 -------  ---------------------  ---------------------
 Corner   Least   Mean    Most   Least   Mean    Most
 =======  ======  ======  =====  ======  ======  =====
-Slow     349.2   401.9   438.0  77.4    79.2    80.6
-Typical  273.6   311.1   334.8  55.5    57.1    58.3
-Fast     230.5   259.8   278.9  43.1    44.6    45.8
+Slow     363.2   405.1   439.1  81.7    83.2    85.5
+Typical  281.6   310.5   335.4  58.3    59.8    61.6
+Fast     232.2   256.6   276.3  45.1    46.6    48.1
 =======  ======  ======  =====  ======  ======  =====
 
 The port budgets below count from the mean clock arrival at the block's port registers. The
-sign-off of release 2.1 in run release-2.1 measured that mean with the BUFx2 that the constraints put on the clock
-pin. The clock report gives it for ``core_clk`` alone, without that buffer. The budgets refer to
-the sign-off figures, which lie within 5 ps of release 1.2's, given in parentheses.
+sign-off in run release-3.0 measured that mean with the BUFx2 that the constraints put on the
+clock pin. The clock report gives it for ``core_clk`` alone, without that buffer. The budgets
+refer to the sign-off figures, which lie within 5 ps of release 1.2's, given in parentheses.
 
 ========  ==================  ==================  ==================
 Corner    ``core_clk``,       ``apb_clk``,        ``core_clk``,
           sign-off (ps)       sign-off (ps)       clock report (ps)
 ========  ==================  ==================  ==================
-Slow      373.6 (375.1)       73.5 (76.8)         401.6 (403.0)
-Typical   289.8 (289.3)       53.1 (55.4)         310.5 (309.6)
-Fast      242.6 (240.1)       41.5 (43.2)         259.1 (256.2)
+Slow      375.8 (375.1)       77.2 (76.8)         404.1 (403.0)
+Typical   288.5 (289.3)       55.6 (55.4)         309.7 (309.6)
+Fast      238.9 (240.1)       43.4 (43.2)         255.9 (256.2)
 ========  ==================  ==================  ==================
 
 Balance the LSU, VRF and L2 registers that face the block to the sign-off's mean arrival, so that
-the budgets mean at the top what they meant in the block. A top balanced to release 1.2 needs no
-change, and so does one balanced to release 2.0, whose means are the same to 0.1 ps. At the slow
-corner every port register of ``core_clk`` lies within 28.0 ps of that mean,
-against the sign-off's limit of 58.8 ps. The release's flow makes the second repeater of the
-``core_clk`` trunk an SLVT cell, which takes 8.3, 5.4 and 3.0 ps off every ``core_clk`` sink at
-SS, TT and FF and holds the mean within the 5 ps.
+the budgets mean at the top what they meant in the block. A top balanced to release 1.2, 2.0 or
+2.1 needs no change. At the slow corner every port register of ``core_clk`` lies within 30.6 ps
+of that mean, against the sign-off's limit of 58.8 ps.
+
+The last stage of the flow holds the ``core_clk`` mean to release 1.2's by the flavors of the
+cells above the column taps, where a change moves every ``core_clk`` sink alike. Each trunk and
+delay repeater can be LVT, RVT or SLVT, and each H-tree level LVT or SLVT as a whole. The stage
+measures the port registers' mean on the routed parasitics and keeps the mix nearest to release
+1.2's, which in release 3.0 lies within 1.2 ps of it at every corner.
 
 Port budgets and slack
 ----------------------
@@ -135,29 +139,26 @@ West   ``apb_*``       apb_clk    4.5 ns
 West   ``scan_*``      both       45% of the period
 =====  ==============  =========  ======================
 
-The worst slack that each interface met in the functional mode in the sign-off of release 2.1 in
-run release-2.1 follows, in ps, with the corner of each figure in parentheses. An input's figure is the worst
-among the endpoints whose own worst path starts at that interface. The functional constraints
-hold ``scan_en`` at 0, so the scan outputs have no path there. In shift mode they met setup by
-414.9 ps at SS (``scan_en`` to ``scan_out[15]``). Their hold in shift was not read out for release
-2.1 (60.6 ps at FF in release 2.0). Refresh the table after a new sign-off run with ``tclsh
-scripts/interface_slack.tcl build/signoff/l1d_eco2``, which prints it in this form. Against
-release 2.0, the hold of every ``core_clk`` input at FF reads 0.9 ps less and that of every
-``core_clk`` output 0.9 ps more, because the sign-off times the ports from a port register near
-the mean arrival, and that register changed (see *Release 2.1: run release-2.1*).
+The worst slack that each interface met in the functional mode in the sign-off of run
+release-3.0 follows, in ps, with the corner of each figure in parentheses. An input's figure is
+the worst among the endpoints whose own worst path starts at that interface. The functional
+constraints hold ``scan_en`` at 0, so the scan outputs have no path there. In shift mode they met
+setup by 447.8 ps at SS (``scan_en`` to ``scan_out[15]``) and hold by 57.6 ps at FF
+(``scan_out[15]``). Refresh the table after a new sign-off run with ``tclsh
+scripts/interface_slack.tcl build/signoff/l1d``, which prints it in this form.
 
 ======  =========  ============  ============  ============================================
 Edge    Direction  Setup         Hold          Worst setup path
 ======  =========  ============  ============  ============================================
-South   input      +29.6 (SS)    +9.2 (FF)     lsu_req_op[1] to u_bank2.u_store_slice.g_entry[0].u_gate.u_icg_21/ENA
-South   output     +411.3 (SS)   +53.1 (FF)    lsu_req_ready
-North   input      +29.7 (SS)    +33.8 (FF)    vrf_rsp_ready to u_bank3.u_skid_gate.u_icg_8/ENA
-North   output     +363.2 (SS)   +45.9 (FF)    vrf_rsp_id[7]
-East    input      +47.5 (SS)    +9.5 (FF)     l2_fill_data[253] to u_l2_link.g_fill_entry[2].data_q[253]$_DFF_P_/D
-East    output     +21.0 (SS)    +49.9 (FF)    l2_req_data[237]
-West    input      +4953.4 (SS)  +15.0 (FF)    apb_pwrite to u_apb_regs.prdata_q[27]$_SDFFE_PN0P_/D
-West    output     +5256.5 (SS)  +56.8 (FF)    apb_prdata[29]
-Scan    input      +200.6 (SS)   +11.7 (FF)    scan_in[9] to u_l2_link.g_fill_entry[0].data_q[314]$_DFF_P_/SI
+South   input      +26.6 (SS)    +9.5 (FF)     lsu_req_mask[110] to u_request.queue_count[1]$_SDFF_PN0_/D
+South   output     +412.6 (SS)   +65.4 (FF)    lsu_req_ready
+North   input      +17.5 (SS)    +20.1 (FF)    vrf_rsp_ready to u_bank3.u_return_gate.u_icg_12/ENA
+North   output     +343.7 (SS)   +48.1 (FF)    vrf_rsp_id[2]
+East    input      +28.4 (SS)    +10.1 (FF)    l2_fill_valid to u_l2_link.fill_count[1]$_SDFF_PN0_/D
+East    output     +25.8 (SS)    +49.5 (FF)    l2_req_data[174]
+West    input      +4750.2 (SS)  +35.5 (FF)    apb_pwrite to u_apb_regs.prdata_q[0]$_SDFFE_PN0P_/D
+West    output     +5193.5 (SS)  +81.3 (FF)    apb_prdata[29]
+Scan    input      +240.7 (SS)   +15.1 (FF)    scan_in[14] to u_bank3.return_data[70]$_DFF_P_/SI
 Scan    output     no path       no path       
 ======  =========  ============  ============  ============================================
 
@@ -209,16 +210,18 @@ Scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Every scan flop
 inverts, since the kit's scan flop has only an inverted output, so a chain with an odd number of
 flops inverts from ``scan_in`` to ``scan_out`` and one with an even number does not. In release
-2.0 and 2.1 chains 0 to 14 invert and chain 15 does not, as in release 1.2. The chains hold the 74
-spare flops too (see `Spare cells`_), and ECO 2 leaves them as they are. The lengths in run
-release-2.1 (``make eco2-scan-shift``):
+3.0 every chain holds an even number of flops, so no chain inverts. In releases 1.2 to 2.1 chains
+0 to 14 invert and chain 15 does not, so generate again any test patterns written for those
+releases. The chains hold the 74 spare flops too (see `Spare cells`_). The lengths in run
+release-3.0 (``make scan-shift``):
 
-=========================  ========  =====
+=========================  ========  ========
 Chains                     Clock     Flops
-=========================  ========  =====
-0 to 14                    core_clk  731 each
+=========================  ========  ========
+0 to 13                    core_clk  730 each
+14                         core_clk  726
 15                         apb_clk   52
-=========================  ========  =====
+=========================  ========  ========
 
 Each ``scan_out`` is gated with ``scan_en`` at stitching and driven through a buffer, so every
 ``scan_out`` is low while ``scan_en`` is 0. Hold ``scan_en`` at 0 in functional operation, and
@@ -230,14 +233,15 @@ functional traffic.
 Spare cells
 -----------
 
-Release 2.0 carries 703 spare cells for fixes that change only the metal masks. They stand in 37
-clusters spread over the standard-cell rows: 2 by 3 clusters in each of the five logic channels
-between the macro columns, 3 in the west end and 4 in the east end. Every standard cell lies within
-30 um (Manhattan) of a cluster's center. ``spares.csv`` among the views gives each spare's
-instance, cell, center and clock net, and the layout picture marks them.
+Release 3.0 carries 703 spare cells for fixes that change only the metal masks, as release 2.0 did,
+and uses none of them. They stand in 37 clusters spread over the standard-cell rows: 2 by 3
+clusters in each of the five logic channels between the macro columns, 3 in the west end and 4 in
+the east end. Every standard cell lies within 30 um (Manhattan) of a cluster's center.
+``spares.csv`` among the views gives each spare's instance, cell, center and clock net, and the
+layout picture marks them.
 
 =================  ========  =====  ==================================================
-Cell               Vt        Count  Connection in release 2.0
+Cell               Vt        Count  Connection
 =================  ========  =====  ==================================================
 ``SDFHx1``         LVT       74     ``D`` tied low, on a scan chain; 72 on ``core_clk``
                                     and the 2 of cluster ``c01`` on ``apb_clk``
@@ -267,22 +271,6 @@ not serve a change of ECO 1's size (276 gates). The logic spares and ties are do
 database, so an ECO clears that on the spares it uses and lists them, and the spares check
 confirms that exactly the listed spares changed.
 
-ECO 2 uses 7 of the spares and no spare flop. Its list is ``build/eco2/spares_used.txt``, and
-``spares.csv`` among release 2.1's views still lists all 703 cells. A later ECO on release 2.1
-must leave these 7 out:
-
-=======================  =======  ===========================================================
-Spare                    Cluster  Use in release 2.1
-=======================  =======  ===========================================================
-``spare_c15_BUFx4_0``    15       Buffers the store-buffer entry's live bit beside its flop
-``spare_c09_BUFx4_0``    09       Second buffer on that net
-``spare_c06_BUFx4_0``    06       Third buffer on that net
-``spare_c04_AND2x2_0``   04       ``STATUS`` bit 3 term
-``spare_c01_NAND2x1_1``  01       ``STATUS`` bit 3 term
-``spare_c01_NOR2x1_1``   01       ``STATUS`` bit 3 term
-``spare_c01_OR2x2_0``    01       Drives the snapshot register's bit 3
-=======================  =======  ===========================================================
-
 Power
 -----
 
@@ -299,15 +287,14 @@ VSS    50.88, 99.48, 148.08, 202.08, 250.68, 299.28, 347.88
 
 The block's limit of 3% static IR drop per rail is measured from these points and is the block's
 share, so the chip's own drop to the feed points comes on top. The grid runs a bundle of two M6
-strap pairs along each feed row, across the macro columns too. The sign-off of release 2.1 in run
-release-2.1 read the following static drop on the workload, for which it gave 46.20 mW at the
-typical corner.
+strap pairs along each feed row, across the macro columns too. The sign-off in run release-3.0
+read the following static drop on the workload, for which it gave 44.29 mW at the typical corner.
 
 =====  ========  =========  ============================
 Rail   Drop (%)  Drop (mV)  Worst point
 =====  ========  =========  ============================
-VDD    1.94      13.6       ``u_bank2.u_sram_lo.u_sram``
-VSS    2.79      19.5       ``place8368`` (12.7, 54.5 um)
+VDD    1.91      13.4       ``u_bank2.u_sram_lo.u_sram``
+VSS    2.70      18.9       ``u_bank0.u_sram_lo.u_sram``
 =====  ========  =========  ============================
 
 Every figure is an estimate, because the macros are abstract views. The analysis assumes 3.5 mW
@@ -330,9 +317,9 @@ Hand-off views
 its inputs changed. Each view names on its first line, in its own comment syntax, the commit that
 built it and the run (``make views RUN=NAME``, by default the commit). The commit carries
 ``-dirty`` when the tree differs from it outside ``runs/``. ``make -j3 views THREADS=1`` writes
-the three timing models side by side. ``make eco2-views`` writes release 2.1's views, from ECO 2's
-layout in ``build/eco2/final``, into ``build/eco2/views``. The views of release 2.1 carry the header
-``commit fbfd95a, run release-2.1``, and those of release 2.0 ``commit 82355e0, run release-2.0``.
+the three timing models side by side. The views of release 3.0 carry the header ``commit
+bf6d84a, run release-3.0``, those of release 2.1 ``commit fbfd95a, run release-2.1`` and
+those of release 2.0 ``commit 82355e0, run release-2.0``.
 
 =====================  ==========================================================================
 View                   Contents
@@ -357,7 +344,7 @@ View                   Contents
 The timing models carry neither on-chip variation nor clock uncertainty, since
 ``write_timing_model`` leaves both out. Apply your own to the block's arcs. Each output has one
 clock-to-output arc, the latest, and the setup and hold of an input are single values at zero
-input slew. The view check of release 2.1's views in run release-2.1 prints how far the block's own timing with 5%
+input slew. The view check in run release-3.0 prints how far the block's own timing with 5%
 variation goes beyond the model, as the largest figure over the ports of the four edges. The
 block needs more setup and more hold at its inputs than the model gives, and its outputs arrive
 later than the model's arc. The earliest change at an output comes before that arc, so time hold
@@ -367,16 +354,16 @@ at the neighbors' registers with the last column as the margin.
 Corner    Setup (ps)   Hold (ps)   Clock-to-output  Earliest output
                                    (ps)             change (ps)
 ========  ===========  ==========  ===============  ===============
-Slow      43.36        33.84       42.40            152.42
-Typical   31.85        27.96       34.03            103.20
-Fast      25.40        23.97       29.21            75.92
+Slow      44.65        33.99       42.26            134.19
+Typical   32.87        25.17       32.75            94.71
+Fast      26.29        21.28       27.23            73.57
 ========  ===========  ==========  ===============  ===============
 
 The models list ``VDD`` and ``VSS`` as plain inputs, so leave them unconnected in the top's
 netlist. There is no model of the shift mode.
 
 ``make check-views`` compares the views with the layout at every corner, as recorded in *Hand-off
-views against the layout*. In run release-2.1, on release 2.1's views, the abstract's outline, origin, pin names, pin
+views against the layout*. In run release-3.0 the abstract's outline, origin, pin names, pin
 shapes (layer, position and direction) and pin edges equal the DEF, its blockages lie on M1 to M7
 alone, and nothing is on M8, M9, V7 or V8. Each model's setup, hold and clock-to-output were
 compared with the block's own port timing on the handed-off parasitics, for every port of the four
@@ -388,9 +375,9 @@ from its table. Every check passed, with these figures of the model minus the bl
 Corner    Clock-to-output tolerance,   Largest clock-to-output difference
           at most (ps)                 (ps)
 ========  ===========================  ===================================
-Slow      2.82                         -2.29 (``vrf_rsp_data[771]``)
-Typical   2.07                         -1.65 (``l2_req_data[463]``)
-Fast      1.67                         -1.31 (``l2_req_data[463]``)
+Slow      3.62                         -2.87 (``vrf_rsp_data[1015]``)
+Typical   2.60                         -2.00 (``vrf_rsp_data[1015]``)
+Fast      2.05                         -1.54 (``vrf_rsp_data[1015]``)
 ========  ===========================  ===================================
 
 The check does not cover the netlists, the slew tables, the pin capacitances, the clock and reset
@@ -431,3 +418,10 @@ release 2.0, which the same run rebuilt exactly. It is release 2.0 with ECO 2: `
 place and the fill unchanged, and with the interface, pins, outline, power grid and clock tree of
 release 2.0. Take its GDS, netlists, Liberty and SPEF. Its abstract equals release 2.0's except for
 its header. *Release 2.1: run release-2.1* compares its figures with release 2.0's.
+
+Release 3.0 is commit bf6d84a, built by run release-3.0. It is a new all-layer base whose
+RTL holds ECO 2's ``STATUS`` bit 3 and whose clock gating and clock tree were reworked for power.
+Its interface, pins, pin order, outline and power grid are those of releases 1.2 to 2.1, and its
+port-register clock means lie within 5 ps of release 1.2's. Its cells, wires and clock tree are
+new, so take all of its views, ``spares.csv`` included. None of its scan chains inverts (see
+`Scan`_). *Release 3.0: run release-3.0* compares its figures with release 2.1's.

@@ -332,11 +332,11 @@ Scan
 In scan shift both clocks run at 100 MHz and ``scan_en`` is 1. There are 16 chains of at most
 1,200 flops. Chain 15 holds the ``apb_clk`` flops and chains 0 to 14 the ``core_clk`` flops. Each
 scan flop inverts, since the kit's scan flop has only an inverted output, so a chain with an odd
-number of flops inverts. Every chain does so in release 1.1. In releases 1.2 and 2.0, chain 15
-holds an even number and does not (50 and 52 flops), and the other chains invert (release 2.0: 731
-flops each). Release 2.0's chains include 74 spare flops, whose ``D`` is tied low, and release 2.1
-keeps the chains of release 2.0. Every output can toggle during shift, so the neighbors must ignore this block while ``scan_en`` is 1, and a core reset must
-follow shift before functional traffic.
+number of flops inverts. In release 3.0 chains 0 to 13 hold 730 flops, chain 14 holds 726 and
+chain 15 holds 52, so no chain inverts. Chains 0 to 14 invert and chain 15 does not in releases
+1.2 to 2.1, and every chain inverts in release 1.1. From release 2.0 the chains include 74 spare
+flops, whose ``D`` is tied low. Every output can toggle during shift, so the neighbors must ignore
+this block while ``scan_en`` is 1, and a core reset must follow shift before functional traffic.
 
 Each ``scan_out`` bit is the AND of ``scan_en`` and the last flop of its chain. It is therefore 0
 in every cycle in which ``scan_en`` is 0, in functional operation and in capture cycles, and

@@ -517,11 +517,11 @@ Scan and clock gating
 Every flop is a scan flop. The flow stitches 16 chains of at most 1,200 flops once the cells are
 placed globally. Chain 15 holds the ``apb_clk`` flops and chains 0 to 14 the ``core_clk`` flops, so
 no chain crosses clocks. In release 2.0 the layout holds 11,017 flops, 74 of them spares, which
-give 731 flops to each core chain and 52 to chain 15. In trial t30c of release 3.0 it holds 10,998,
-with 730 flops in each core chain but the last (726). The 13,389 flops of depth 3 with the spares
-would stay below 900 a chain. Each scan flop inverts, since the kit's scan flop has only an
-inverted output, so a chain with an odd number of flops inverts from ``scan_in`` to ``scan_out``
-(in release 2.0, as in release 1.2, every chain but chain 15).
+give 731 flops to each core chain and 52 to chain 15. Release 3.0 holds 10,998, with 730 flops in
+each core chain but the last (726). The 13,389 flops of depth 3 with the spares would stay below
+900 a chain. Each scan flop inverts, since the kit's scan flop has only an inverted output, so a
+chain with an odd number of flops inverts from ``scan_in`` to ``scan_out``. In releases 1.2 to
+2.1 every chain but chain 15 inverts, and in release 3.0 none does.
 
 The ``core_clk`` flops are grouped by the clock net at their pins. Each gated net is the output of
 one ``l1d_clock_gate``, and the remaining flops hang on ``core_clk`` itself. A link between two
@@ -636,12 +636,20 @@ into the macros and the gates' enables lose it, and they must meet setup at SS w
 From release 3.0 the trunk and H-tree nets carry a non-default rule of three times the minimum
 spacing on M4 to M7, so that the signal wires that the router lays beside them cannot move the
 tree's arrival. In trials t30b to t30d, without the rule, the first trunk net carried 17.3 to
-25.2 fF on one and the same route. The last stage then makes each of the trunk's two repeaters
-LVT, RVT or SLVT, whichever pair brings the port registers' mean arrival nearest release 1.2's.
-On trial t30e's detailed route the rule made the tree about 40 ps earlier at SS and 25 ps at FF,
-too early for release 1.2's means, so the trunk also carries a designed delay: two more repeaters
-beside the first one, each a cell stage on a short wire. Whether that lands within 5 ps of
-release 1.2's means is judged on trial t30f (record of the release 3.0 trials).
+25.2 fF on one and the same route. On trial t30e's detailed route the rule made the tree about
+40 ps earlier at SS and 25 ps at FF, too early for release 1.2's means, so the trunk also carries
+a designed delay: two more repeaters beside the first one, each a cell stage on a short wire.
+
+The last stage trims the rest by flavors above the column taps, where a change moves every
+``core_clk`` sink, macros and registers, alike. Each of the four trunk cells may be LVT, RVT or
+SLVT, and each H-tree level as a whole LVT or SLVT. One cell's flavor moves the port registers'
+mean 2.5 to 6.6 times as much at SS as at FF, so a single cell leaves an error that is late at SS
+and early at FF or the reverse, and a mix of slower and faster cells reaches points between. The
+stage measures each knob alone on the routed parasitics, ranks all 2,592 combinations by the sums
+of their effects, measures the best eight and keeps the nearest to the targets (of those within
+0.2 ps of it, the one with the fewest cells changed). On trial t30g's detailed route the sums
+predicted each measured combination within 0.1 ps, and the choice landed 2.2 ps from the targets,
+where the trunk repeaters' pair alone came no nearer than 4.8 ps.
 
 The flow estimates clock wires with the resistance of M5 (19.3 ohm/um), the slowest of the clock
 layers M4 to M7. On one path of run tree-dev at the slow corner, to a fill FIFO register near the

@@ -1,14 +1,14 @@
-Release 3.0: trials t30a to t30d
+Release 3.0: trials t30a to t30g
 ================================
 
 Release 3.0 is to take at least 1.7 mW off release 2.1's standard cells at every target of
-release 2.0. Six routed trials were started on this machine on 2026-12-27, each a clean clone of
-main with ``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_JOBS=6 RUN=NAME`` followed by ``make
-clock-report``. The power goal of 44.5 mW is met in the two trials whose sign-off reached the power
-check (t30b and t30c). Trials t30e and t30f, which hold the clock tree's upper wires apart, had not
-finished when this record was written, and their figures here are the last stage's measure on
-their detailed routes. The mean clock arrival at the port registers is not yet held to release 1.2's (review row
-R56) in any trial, so no trial is a release candidate, and release 2.1 stays the hand-off.
+release 2.0. Six routed trials were started on this machine on 2026-12-27 and a seventh, t30g, on
+2026-12-28, each a clean clone of main with ``make signoff THREADS=4 ROUTE_THREADS=8
+SIGNOFF_JOBS=6 RUN=NAME`` followed by ``make clock-report`` (t30g with ``SIGNOFF_FLAGS=--record``).
+The power goal of 44.5 mW is met in every trial whose sign-off reached the power check. Trials
+t30e and t30f, which hold the clock tree's upper wires apart, were stopped with the session of
+2026-12-27, and their figures here are the last stage's measure on their detailed routes. Trial
+t30g is t30f's flow with the last stage's wider trim (section Trial t30g below).
 
 =======  =======  =====================================================  ==========================
 Trial    Commit   What it adds                                           How far it got
@@ -20,10 +20,19 @@ t30b     4d053b2  t30a with leaf groups of up to 28 sinks within 28 um   sign-of
 t30c     3e65d57  t30b with the fill FIFO's output held at 0 while       sign-off to ``drc``, then
                   empty and the APB registers held at the west edge      the disk filled
 t30d     35ed5fa  t30c with that selection registered, the review's      layout built; sign-off
-         (23b2ad3 text fixes, and from the last stage on the adaptive    stopped when the disk
+         23b2ad3  text fixes, and from the last stage on the adaptive    stopped when the disk
          for the  trunk swap of commit 23b2ad3 (its checkout was moved   filled
          last     forward before that stage, which is the only script
-         stage)   that changed)
+         stage    that changed)
+t30e     9f5951e  t30d's flow without the fill FIFO change, with a       detailed route; stopped
+                  spacing rule on the trunk and H-tree nets              with the session
+t30f     2416467  t30e with two delay repeaters beside the first trunk   detailed route; stopped
+                  repeater                                               with the session
+t30g     04c2aec  t30f (main, 04c2aec) with the last stage's trim on     sign-off under
+         1fea614  nine knobs of commit 1fea614 (its checkout was moved   ``--record``
+         for the  forward before that stage, the only script that
+         last     changed)
+         stage
 =======  =======  =====================================================  ==========================
 
 The disk of the machine filled at about 21:25 UTC with the four trial folders, an unfinished
@@ -194,6 +203,47 @@ stage's end or its sign-off when this record was written. The remaining error is
 early at FF, which no flavor choice on cells corrects, so the designed delay wants a part that
 acts more at FF than a cell does (for example one trunk net left without the spacing rule).
 
+Trial t30g: the tree trimmed on nine knobs
+------------------------------------------
+
+A flavor moves a cell's delay about 2.5 times as much at SS as at FF for RVT and up to 6.6 times
+for SLVT, so t30f's best pair left an error late at SS and early at FF that no single cell's
+flavor corrects. Commit 1fea614 widens the last stage's trim to nine knobs above the column taps:
+the two trunk repeaters and the two delay repeaters (LVT, RVT or SLVT) and each of the five H-tree
+levels as a whole (LVT or SLVT). The stage measures each knob alone, ranks all 2,592 combinations
+by the sums of the effects, measures the best eight and keeps the nearest (among those within
+0.2 ps of it, the one with the fewest cells changed). Tried by hand on t30g's detailed route
+(``11_route``, the layout of t30f), the sums predicted each measured combination within 0.1 ps and
+the choice landed 2.2 ps from the targets, against 4.8 ps for t30f's best pair.
+
+Trial t30g is a clean clone of main (04c2aec, t30f's flow) whose checkout was moved to 1fea614
+before its last stage, with ``SIGNOFF_FLAGS=--record``. Its knobs on the last routed round's
+parasitics:
+
+=====================  ====================  ====================
+Knob                   RVT (SS, FF)          SLVT (SS, FF)
+=====================  ====================  ====================
+First trunk repeater   +6.3, +1.6 ps         -3.3, -0.5 ps
+Second trunk repeater  +10.3, +4.2 ps        -6.1, -1.9 ps
+First delay repeater   +5.6, +1.6 ps         -2.9, -0.6 ps
+Second delay repeater  +6.7, +1.8 ps         -3.7, -0.9 ps
+H-tree level 1         (not a choice)        -6.9, -2.1 ps
+H-tree level 2         (not a choice)        -7.5, -2.1 ps
+H-tree level 3         (not a choice)        -5.1, -1.4 ps
+H-tree level 4         (not a choice)        -4.0, -1.1 ps
+H-tree level 5         (not a choice)        -5.2, -1.3 ps
+=====================  ====================  ====================
+
+With every knob LVT the mean read 403.0 ps late at SS and 218.4 ps early at FF (3.9 ps from the
+targets). The eight combinations measured lay 1.7 to 2.0 ps from the targets, up to 0.4 ps from
+their predictions. The stage kept the first trunk repeater SLVT, the second RVT, the first delay
+repeater RVT, the second SLVT and H-tree level 2 SLVT (6 cells), at 404.1 and 220.6 ps, 1.7 ps
+from the targets. The sign-off of t30g ended SIGNOFF PASS with ``record`` not compared (its 18
+figures written to ``runs/signoff.csv``, commit bf6d84a) and every own check passed. Its
+port-register means lie +0.7, -0.8 and -1.2 ps (``core_clk``) and +0.4, +0.2 and +0.2 ps
+(``apb_clk``) from release 1.2's at SS, TT and FF, and its power is 44.289 mW. The release run,
+release-3.0, rebuilt this layout (*Release 3.0: run release-3.0*).
+
 Other figures of t30b
 ---------------------
 
@@ -223,7 +273,7 @@ What was not checked
 --------------------
 
 The sign-off of t30c ran no ``clocks``, ``sdc``, ``exceptions``, ``constrained`` or ``mutants``, and
-that of t30d none past ``design``. No trial ran the own checks to the end except t30b, whose own
-checks all passed. The views and clock report of no trial were written. The coupling on the
-trunk nets was inferred from equal routes and unequal total capacitance, not split by neighbor. Main after this
-record (the fill FIFO change taken out, the adaptive trunk swap in) has not been built as a whole.
+that of t30d none past ``design``. Of the trials, only t30b and t30g ran the own checks to the end, and all
+passed in both. Only t30g wrote its views and clock report. The coupling on the trunk nets was
+inferred from equal routes and unequal total capacitance, not split by neighbor. Trials t30e and
+t30f stopped before their sign-off.

@@ -122,6 +122,10 @@ t30d            1      groute   +11.6      0.0          +4.8        0         - 
 t30d            1      swap     +26.3      0.0          +10.0       0         -     -      `Release 3.0 trials <release_3_0_trials.rst>`_
 t30e            1      groute   +11.9      0.0          +5.0        0         -     -      `Release 3.0 trials <release_3_0_trials.rst>`_
 t30f            1      groute   +12.9      0.0          +5.0        0         -     -      `Release 3.0 trials <release_3_0_trials.rst>`_
+t30g            1      groute   +12.9      0.0          +5.0        0         -     -      `Release 3.0 trials <release_3_0_trials.rst>`_
+t30g            1      swap     +17.2      0.0          +9.8        0         0     -      `Release 3.0 trials <release_3_0_trials.rst>`_
+t30g            1      signoff  +17.5      0.0          +9.5        0         0     53.1%  `Release 3.0 trials <release_3_0_trials.rst>`_
+release-3.0     1      signoff  +17.5      0.0          +9.5        0         0     53.1%  `Release 3.0 <release_3_0.rst>`_
 ==============  =====  =======  =========  ===========  ==========  ========  ====  =====  =================================
 
 Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up to rtl-fix,
@@ -129,8 +133,8 @@ Utilization counts cells, taps and macros over the core: 389.988 by 96.930 um up
 slack of ci-place-2 was -242 ps (TNS -14.3 ns); the table gives its global-route figures. The
 global route of grid-3pair overflowed and was stopped, so its figures are those before repair.
 
-``signoff.csv`` beside this table is written by ``signoff run signoff/l1d.toml --record`` (run
-closure-14, inside its ``make signoff``) and holds the main figures that the sign-off check
+``signoff.csv`` beside this table is written by ``signoff run signoff/l1d.toml --record`` (its
+``l1d`` rows by trial t30g, inside its ``make signoff``) and holds the main figures that the sign-off check
 ``record`` compares later runs with. Its ``l1d_eco1`` rows come from ``signoff run
 signoff/l1d_eco1.toml --record`` on the final layout of run eco1-trial, and its ``l1d_eco2`` rows
 from ``signoff run signoff/l1d_eco2.toml --record`` on the final layout of trial t21b. The global routes of closure-7 and closure-8 were stopped by
@@ -148,6 +152,6 @@ has two sign-off rows: the full run with ``--record`` before the trunk repeater'
 one for ECO 2's stage (the flow's extraction of its layout) and one for ECO 2's sign-off, whose
 utilization is the floorplan check's on the final layout. Its utilization and that of release-2.0 are the
 floorplan check's figure, which reads 53.9% on release 1.2. Trial t30a was stopped in detailed route, and trials t30e and t30f were still running when the
-session ended. The sign-offs of
+session of 2026-12-27 ended. Trial t30g's sign-off ran with ``--record`` and wrote ``runs/signoff.csv``. The sign-offs of
 t30c and t30d stopped when the machine's disk filled, so their last rows are the flow's figures
 of the last stage.
